@@ -255,6 +255,8 @@ Core reset alone
 Management reset alone
   The management side drops ``reg_ack`` and forgets the request. An access that the core side has already captured is completed in the core domain, and its acknowledge is discarded. The management side accepts a new request only when the core side reports that it is idle, so a new request after a short reset can never take the acknowledge or data of the old one. Traffic on the root ports, walks and invalidations is not affected.
 
+  This rule holds with ``core_clk`` at least as fast as ``mgmt_clk``, as at the specified 1.0 GHz and 250 MHz. A request that a short management reset drops reaches the core side within about three core cycles, long before the management side leaves reset. With the core clock at 125 MHz or slower against a 250 MHz management clock, the dropped request can still be on its way into the core side when the management side reads it as idle, and the next request then takes the old one's acknowledge and data. The bench's ``slow_core`` run (``make bench-slow-core``) shows this and fails.
+
 Partition reset
   ``rst_n`` of ``pfu_port`` behaves as the core reset does for one partition. It is driven only by the top's reset tree.
 

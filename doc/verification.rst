@@ -11,7 +11,7 @@ Every outbound header is compared bit for bit with the result that the interface
 Runs
 ----
 
-The runs are selected by ``+test=NAME``. All twelve together take about 10 s of simulation.
+The runs are selected by ``+test=NAME``. All twelve together take about 13 s of simulation.
 
 ============ ===============================================================================
 run          contents
@@ -26,12 +26,14 @@ queue        a full queue of parked posted writes (S2), one cold key at full rat
              ``in_ready`` falls, busy slots with north backpressure
 fills        R2, R3, R5, a function invalidation while a walk holds the old entry (S1),
              misses during a second-level sweep (S1), invalidations while a read is parked
-             waiting for its fill (S4), invalidation kinds none and global
+             waiting for its fill (S4), invalidation kinds none and global, every way of 16
+             second-level sets evicted with a lookup of the evicted key one cycle behind
 faults       every walk fault and AXI error response, functions above 31, reserved kinds,
              permissions, blocked policy and the eight peer windows
 registers    every core register, the directory-pointer table, unmapped addresses, the
              partition registers and the windows through the top
-resets       R6, stray read data, each single-domain reset during a register access (S5)
+resets       R6, stray read data, each single-domain reset during a register access (S5),
+             a management reset during a pointer read that 32 walks hold up
 random       mixed traffic with invalidations, memory changes, faults and mid-run resets of
              each domain, with seeds 1 to 4
 ============ ===============================================================================
@@ -43,30 +45,63 @@ The six counterexamples that the Murphi models gave for wrong readings of the ru
 Mutants
 -------
 
-signoff draws mutants of the RTL and counts a mutant as caught when some run fails or hangs. The bars are 26 of 30 over all modules and 14 of 20 in control logic. The last run of ``signoff run signoff/pfu_top.toml --only design,bench,mutants`` on this bench caught 27 of 30 and 16 of 20, in 1,114 s on 4 cores. Mutants 14, 104 and 105 survived the draw before it and are now caught by the ``order`` check that every hit after the parked posted writes takes the hit latency, and by the second-level phases of ``fills`` and ``resets``, in which 1,024 keys are walked once, hit twice with no AXI read, and walked again after a global invalidation or a core reset. The mutants below survive. A surviving mutant gets a better test, and the design is not changed to remove one.
+signoff draws mutants of the RTL and counts a mutant as caught when some run fails or hangs. The bars are 26 of 30 over all modules and 14 of 20 in control logic. The last run, ``signoff run signoff/pfu_top.toml -j 2 --only mutants`` on the bench of this landing, caught 29 of 30 and 17 of 20, in 1,610 s on 2 cores. The run before it caught 27 of 30 and 16 of 20.
+
+Mutants 0 and 99 leave the valid flop of way 2 in second-level set 0x60 (mutant 0) or 0xce (mutant 99) set while an install replaces that way. A lookup taken in the cycle after the install's reads the old tag row, finds the flop still set, and fills its slot with the entry that the install writes. The ``fills`` run now aims at this cycle. The bench copies the second-level and context-cache set hashes from the RTL and, after a core reset, fills one second-level set with four keys of port 1, which two more keys of their context set push out of the partition's context cache. Four new keys of port 2 then evict ways 0 to 3 in turn, each while a header of the evicted key is timed against the release of the installing walk's table read. The evicted key's walk is made to fault, so a lookup that missed leaves with the fault and installs nothing, and one that hit on the new entry fails the content check. The offset is found first. The first offset at which the evicted key is walked is the one whose lookup is taken in the cycle after the install, because a lookup offered in the install's own cycle waits one cycle. Sets 0x60 and 0xce and 14 sets drawn from the seed are then tested in every way at that offset, and each evicted key must be walked. The phase fails when no offset makes the evicted key walk, so a change to either hash in the RTL cannot let it pass without aiming.
+
+Mutant 16 lets the core side's ``busy`` fall while it waits for the pointer table, so the management side, after a short reset, starts a new request that takes the old read's acknowledge and data. At 1.0 GHz the management side needs about 21 core cycles from its reset to the next request, so the pointer read must be held up that long. Walks start ahead of register reads at the table's port, and eight new keys on each port whose pointer is not present take every slot at once, so 32 walks start on consecutive cycles. The ``resets`` run places a pointer read and a management reset at 16 points of such a run.
+
+The mutants below survive. None of them changes a port of ``pfu_top`` in a simulation without delays, as the reasons show, and the bench reaches no state inside the design.
 
 ====== ================================================ ==========================================================
-mutant change                                           why no test at the ports catches it yet
+mutant change                                           why no test at the ports can catch it
 ====== ================================================ ==========================================================
-0      a second-level valid bit of one set and way      seen only when a lookup of the evicted key comes exactly
-       is not cleared on an install                     one cycle after an install, at that set and way, which
-                                                        needs the internal set hash and victim order
-99     the set compare of that clear stuck at 0         as mutant 0
-16     a state bit of the core register side inverted,  the management side takes about 16 ns after its reset to
-       so ``busy`` can drop early                       raise a new request, and no directory-pointer read was
-                                                        seen to last that long; the phase that aims at it passes
-12     clock of a clock gate inverted                   no test without delays can see it
-92     an extra tag read on a replay that holds a slot  only outputs that nothing uses change
-96     an extra policy read                             only outputs that nothing uses change
-93     one bit of slot 7's waiter count                 it shows only if 32 headers wait on one slot, and it is
-                                                        not shown whether the ready rule allows that; open
+12     clock of the key clock gate of partition 3,      The slot's key registers load the same value at the
+       slot 7, inverted                                 falling edge of the allocation cycle instead of the next
+                                                        rising edge. Until that edge every reader of the key
+                                                        qualifies it with the slot's busy state, which is free
+                                                        while the slot is allocated. Only timing can see it.
+92     a tag read of the context cache for a replay     The tag outputs are used only by a lookup's hit, a PASID
+       that holds a slot, partition 1                   invalidation's clear and a fill's duplicate clear. Each
+                                                        of these reads the tags itself at p1, and p1 carries one
+                                                        operation a cycle, so the extra read's data is never used.
+96     a read of the policy macro in every cycle        The macro's output is used at p3 only for a header that
+       without a write, partition 3                     hit and by the merge of a fill, and both had their own
+                                                        read at p2.
+93     bit 5 of slot 7's waiter count stuck at 0 in     ``in_ready`` needs free queue entries for every header
+       its decrement, partition 1                       from p0 to p3, the one being accepted and two more, so
+                                                        one entry always stays free and a slot has at most 31
+                                                        waiters (``queue`` reaches 31). Bit 5 is never set. Even
+                                                        at 32 the count would differ only in bit 5, and only
+                                                        until the next departure, which never frees the slot.
 ====== ================================================ ==========================================================
+
+The RTL's own assertion that each slot's count equals the entries that wait on it would catch mutant 93 if it could occur, but signoff simulates mutants without assertions.
+
+Register port with a slow core clock
+------------------------------------
+
+A thirteenth run, ``slow_core``, runs the core clock at 125 MHz, half the management clock's rate, through a management reset during a pointer read. It lies outside the specified clocks, so it is not one of the sign-off bench's runs, and ``make bench-slow-core`` runs it alone. It fails on the design as it stands::
+
+  BENCH FAIL slow_core: identification after a management reset during a pointer read at 125 MHz: register 0000 read 00064027, expected 50465501 under mask ffffffff (cycle 54479)
+
+A management reset that drops a request before the core side has seen it lets the management side read the core side as idle, because the core side reports busy only once it has seen the request. The core side then captures the old request, and the new request takes its acknowledge and data. Run at other rates, the same phase passed at 500, 333, 250, 200 and 167 MHz and failed at 125, 100 and 50 MHz. At the specified 1.0 GHz the core side sees a request within three core cycles, long before the management side leaves its reset and samples ``busy``. The interface manual states the rule for a core clock at least as fast as the management clock. The run stays as a listed miss until the management side waits for the core side to see a dropped request before it starts another.
+
+Coverage
+--------
+
+signoff measures line and branch coverage over all twelve runs together, and CI runs it at both levels (``make ci``). At the RTL of this landing it read 99.39% of lines and 99.36% of branches at the top, against the bar of 90% (``signoff run signoff/pfu_top.toml --only coverage``). Three points are not reached: a slotless head that missed and is parked again after its replay (``pfu_port_replay.sv``), the walk-fault count saturating at 0xffff (``pfu_reg_core.sv``), which needs 65,535 faulted walks, and a second-level miss that joins a walk already under way for the same key (``pfu_walker.sv``), which may not be reachable from the ports.
+
+Four-state simulation
+---------------------
+
+``make xcheck`` (in CI) simulates the top in Icarus with every input idle and known, through both resets together and then each alone, and fails if any control output is X or Z in a checked cycle after reset: every valid and ready, ``reg_ack``, the AXI4 control fields, ``scan_out``, each partition's outputs, about 30 control nets between the top's units, and payloads while their valid is high. Registers without a reset start at X. It runs twice, once on the RTL as Icarus reads it and once on Yosys's elaboration of it, where a select at X gives X instead of taking one branch. Neither found an unknown control output. It covers idle inputs only, and Icarus skips the RTL's concurrent assertions in the first form. ``tests/cases/xcheck_inv_ready_unknown.sv`` forces ``inv_ready`` to X after reset and is seen to fail it.
 
 Weaknesses
 ----------
 
-- The set hash is not part of the interface, so "same set" in R3 and the eviction in R4 rest on many keys rather than on chosen ones.
+- The set hashes are not part of the interface. The second-level victim phase copies both from the RTL and fails if its aim misses, while "same set" in R3 and the eviction in R4 still rest on many keys rather than on chosen ones.
+- The second-level victim phase covers 16 of the 256 sets.
 - The R3 limit on walks is loose: it accepts up to 30 where the design makes 17.
 - Throughput with fills inside the measured window is not measured.
 - The bench is built with about 120 ``unroll_disable`` pragmas, without which Verilator's C++ does not compile in reasonable time.
-- Coverage is not yet part of CI.

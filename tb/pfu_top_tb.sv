@@ -1146,6 +1146,34 @@ module pfu_top_tb;
     return key_of(port, 8'(function_number), 20'($urandom));
   endfunction
 
+  // the set hashes of the second-level cache and of the context cache, copied from the RTL, which keeps
+  // them inside its modules; they only aim keys at one set, and the phases that use them fail when the
+  // aim misses
+  function automatic logic [7:0] second_level_set(logic [29:0] key);
+    return key[7:0] ^ key[15:8] ^ {key[19:16], 4'b0000} ^ {1'b0, key[24:20], key[29:28]};
+  endfunction
+
+  function automatic logic [5:0] context_set(logic [29:0] key);
+    return key[5:0] ^ key[11:6] ^ key[17:12] ^ {4'b0000, key[19:18]}
+           ^ {key[20], key[21], key[22], key[23], key[24], 1'b0};
+  endfunction
+
+  // a new key in a chosen second-level set, and in a chosen context set unless that is negative
+  function automatic logic [29:0] key_in_set(int port, int function_number, logic [7:0] set, int context_index);
+    logic [29:0] key;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 10000; k++) begin
+      key = key_of(port, 8'(function_number), 20'($urandom));
+      key[7:0] = 8'd0;
+      key[7:0] = set ^ second_level_set(key);
+      if ((context_index < 0 || int'(context_set(key)) == context_index) && !allowed.exists(key)) begin
+        return key;
+      end
+    end
+    fail("bench: no new key for the chosen sets");
+    return key;
+  endfunction
+
   // a header of each key, and wait for all to leave
   task automatic warm(logic [29:0] keys [$], int group);
     /* verilator unroll_disable */
@@ -1988,6 +2016,141 @@ module pfu_top_tb;
     u_memory.latency_max = latency_max;
   endtask
 
+  // after a core reset, four keys of port 1 fill ways 0 to 3 of a second-level set, and two more keys of
+  // their context set push them out of the partition's context cache. Four new keys of port 2 then evict
+  // the ways in turn, each with a header of the evicted key timed so that its lookup follows the install
+  // by one cycle. The evicted key's walk faults, so a lookup that missed installs nothing, and one that
+  // took the new entry fails the content check.
+  localparam int VICTIM_PORT = 1;
+  localparam int VICTIM_FUNCTION = 22;
+  localparam int INSTALL_PORT = 2;
+  localparam int INSTALL_FUNCTION = 23;
+
+  task automatic fill_set_after_reset(logic [7:0] set, int group, output logic [29:0] victims [4]);
+    logic [29:0] keys [$];
+    int          context_index;
+    wait_drained(5000, "second-level victims, before the reset");
+    #(core_half_ns / 2);
+    core_rst_n = 1'b0;
+    wait_cycles(20);
+    #(core_half_ns / 3);
+    core_rst_n = 1'b1;
+    wait_cycles(10);
+    // the two hashes share bits, so the context set is taken from the first key, and the two keys that push
+    // the set's keys out of it go to a second-level set that differs in two bits of one parity group
+    context_index = -1;
+    /* verilator unroll_disable */
+    for (int n = 0; n < 6; n++) begin
+      keys.push_back(key_in_set(VICTIM_PORT, VICTIM_FUNCTION, (n < 4) ? set : set ^ 8'h50, context_index));
+      context_index = int'(context_set(keys[0]));
+      define_key(keys[n], make_entry(ACTION_UPSTREAM, 2'd0, new_domain(), 4'b1111, 3'd0));
+      if (n < 4) begin
+        victims[n] = keys[n];
+      end
+    end
+    /* verilator unroll_disable */
+    foreach (keys[k]) begin
+      send_key(keys[k], KIND_READ, group);
+      wait_group(group, 2000, "second-level victims, filling the set");
+      wait_cycles(8);
+    end
+  endtask
+
+  // the victim's header goes offset cycles after the release of the installing walk's table read,
+  // or before it for a negative offset
+  task automatic victim_trial(logic [29:0] victim, logic [7:0] set, int offset, int group, output bit walked);
+    logic [29:0] installed;
+    int unsigned walks_before;
+    walks_before = walks_of(victim);
+    installed = key_in_set(INSTALL_PORT, INSTALL_FUNCTION, set, -1);
+    define_key(installed, make_entry(ACTION_UPSTREAM, 2'd0, new_domain(), 4'b1111, 3'd0));
+    u_memory.error_resp[table_address(victim)] = 2'b10;
+    note_change();
+    u_memory.hold('1, table_address(installed));
+    send_key(installed, KIND_READ, group);
+    wait_walks(installed, 1, 2000, "second-level victims, installing walk");
+    wait_cycles(10);
+    #(core_half_ns / 2);
+    if (offset < 0) begin
+      send_key(victim, KIND_READ, group);
+      wait_cycles(-offset);
+      #(core_half_ns / 2);
+    end
+    u_memory.release_all();
+    if (offset >= 0) begin
+      wait_cycles(offset);
+      #(core_half_ns / 2);
+      send_key(victim, KIND_READ, group);
+    end
+    wait_group(group, 2000, "second-level victims");
+    walked = walks_of(victim) != walks_before;
+  endtask
+
+  task automatic second_level_victims(int group, string what);
+    logic [29:0] victims [4];
+    logic [7:0]  sets [$];
+    int          offset;
+    bit          walked;
+    bit          found;
+    int unsigned latency_min;
+    int unsigned latency_max;
+    int unsigned arready_pct;
+    latency_min = u_memory.latency_min;
+    latency_max = u_memory.latency_max;
+    arready_pct = u_memory.arready_pct;
+    u_memory.latency_min = 1;
+    u_memory.latency_max = 1;
+    u_memory.arready_pct = 100;
+    setup_function(VICTIM_PORT, VICTIM_FUNCTION);
+    setup_function(INSTALL_PORT, INSTALL_FUNCTION);
+
+    // the first offset at which the evicted key is walked is the one whose lookup is taken in the cycle
+    // after the install, because a lookup that waits behind the install is taken then too
+    phase($sformatf("%s: second level, the offset at which an evicted key's lookup follows the install", what));
+    offset = -12;
+    found = 0;
+    /* verilator unroll_disable */
+    while (!found) begin
+      fill_set_after_reset(8'($urandom), group, victims);
+      /* verilator unroll_disable */
+      for (int way = 0; way < 4 && !found; way++) begin
+        victim_trial(victims[way], second_level_set(victims[way]), offset, group, walked);
+        if (walked && offset == -12) begin
+          fail("second-level victims: the evicted key was walked at the first offset, so none came before the install");
+        end
+        if (walked) begin
+          found = 1;
+        end else if (offset == 10) begin
+          fail("second-level victims: no offset made the evicted key walk; the bench's set hash no longer aims at one set");
+        end else begin
+          offset++;
+        end
+      end
+    end
+    $display("second-level victims: the evicted key's header goes %0d cycles after the release", offset);
+
+    phase($sformatf("%s: second level, each way of chosen sets evicted with its key's lookup one cycle behind", what));
+    sets = '{8'h60, 8'hce};
+    /* verilator unroll_disable */
+    for (int n = 0; n < 14; n++) begin
+      sets.push_back(8'($urandom));
+    end
+    /* verilator unroll_disable */
+    foreach (sets[k]) begin
+      fill_set_after_reset(sets[k], group + 1, victims);
+      /* verilator unroll_disable */
+      for (int way = 0; way < 4; way++) begin
+        victim_trial(victims[way], sets[k], offset, group + 1, walked);
+        if (!walked) begin
+          fail($sformatf("second-level victims: set %h way %0d, the evicted key hit", sets[k], way));
+        end
+      end
+    end
+    u_memory.latency_min = latency_min;
+    u_memory.latency_max = latency_max;
+    u_memory.arready_pct = arready_pct;
+  endtask
+
   task automatic test_fills();
     logic [29:0] held;
     logic [29:0] key;
@@ -2332,6 +2495,7 @@ module pfu_top_tb;
     end
 
     second_level_sweep(1'b0, 120, "fills");
+    second_level_victims(140, "fills");
   endtask
 
   // walk faults, error responses, functions above 31, reserved kinds, permissions and windows
@@ -2977,7 +3141,70 @@ module pfu_top_tb;
     end
     wait_group(85, 20000, "walks that fault at the pointer");
 
+    // eight new keys on each port take every slot at once, so 32 walks that fault at the pointer start on
+    // consecutive cycles and keep the table's port from a register read for about as long; the read falls
+    // inside that run and the management reset in its first cycles, so the next request arrives while the
+    // core side still waits for the table
+    phase("resets: S5, management reset during a directory-pointer read that 32 walks starting back to back hold up");
+    /* verilator unroll_disable */
+    for (int lead = 0; lead < 16; lead++) begin
+      /* verilator unroll_disable */
+      for (int n = 0; n < 8; n++) begin
+        /* verilator unroll_disable */
+        for (int port = 0; port < 4; port++) begin
+          send_key(new_key(port, 30), KIND_READ, 86);
+        end
+      end
+      wait_cycles(lead);
+      background_access(1'b0, 16'h0800 + 16'((32 + 18) * 8), 32'd0);
+      wait_request();
+      @(posedge mgmt_clk);
+      #1;
+      mgmt_rst_n = 1'b0;
+      @(posedge mgmt_clk);
+      #1;
+      mgmt_rst_n = 1'b1;
+      if (lead % 2 == 0) begin
+        register_check(REG_ID, ID_VALUE, '1, "identification after a management reset during a held pointer read");
+      end else begin
+        register_check(16'h0804 + 16'((96 + 18) * 8), pointer_high[96 + 18], '1,
+                       "pointer read after a management reset during a held pointer read");
+      end
+      wait_group(86, 5000, "walks that fault at the pointer, back to back");
+    end
+
     second_level_sweep(1'b1, 130, "resets");
+  endtask
+
+  // outside the specified clocks: after the resets run, the core clock at an eighth of its rate, half
+  // the management clock's
+  task automatic test_slow_core();
+    test_resets();
+
+    // with the core clock at half the management clock's rate, the request that a short management reset
+    // drops can still be on its way into the core side when the management side leaves reset and reads busy
+    phase("slow_core: S5, management reset during a directory-pointer read, core clock at 125 MHz");
+    core_half_ns = 8.0 * core_half_ns;
+    wait_cycles(2);
+    /* verilator unroll_disable */
+    for (int delay = 0; delay < 40; delay++) begin
+      background_access(1'b0, 16'h0800 + 16'((32 + 18) * 8), 32'd0);
+      wait_request();
+      repeat (delay) @(posedge mgmt_clk);
+      #1;
+      mgmt_rst_n = 1'b0;
+      @(posedge mgmt_clk);
+      #1;
+      mgmt_rst_n = 1'b1;
+      if (delay % 2 == 0) begin
+        register_check(REG_ID, ID_VALUE, '1, "identification after a management reset during a pointer read at 125 MHz");
+      end else begin
+        register_check(16'h0804 + 16'((96 + 18) * 8), pointer_high[96 + 18], '1,
+                       "pointer read after a management reset during a pointer read at 125 MHz");
+      end
+    end
+    core_half_ns = core_half_ns / 8.0;
+    wait_cycles(2);
   endtask
 
   // random mixed traffic, invalidations, memory changes, faults and backpressure
@@ -3135,7 +3362,8 @@ module pfu_top_tb;
     #(5.0 * period_ns);
     core_rst_n = 1'b1;
     wait_cycles(20);
-    if (!(test_name inside {"workload", "misses", "order", "queue", "fills", "faults", "registers", "resets", "random"})) begin
+    if (!(test_name inside {"workload", "misses", "order", "queue", "fills", "faults", "registers", "resets", "random",
+                            "slow_core"})) begin
       fail($sformatf("unknown test %s", test_name));
     end
     started = 1;
@@ -3214,6 +3442,14 @@ module pfu_top_tb;
     wait (started);
     if (test_name == "resets") begin
       test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "slow_core") begin
+      test_slow_core();
       finish_run();
     end
   end
