@@ -1,0 +1,158 @@
+# one corner of the flat run across pfu_top and its four partitions, in OpenSTA; started by flat_timing.py,
+# which names the inputs in FLAT_* variables and reads back the lines that begin with "flat"
+
+# ASAP7 Liberty quirks that the platform's own flow suppresses too
+suppress_msg 1212 1213
+
+foreach lib $::env(FLAT_LIBERTY) {
+  read_liberty $lib
+}
+
+# both levels' netlists; a cell without Liberty stops the link
+read_verilog $::env(FLAT_PORT_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -no_black_boxes pfu_top
+
+set leaves 0
+set unlinked {}
+foreach inst [get_cells -hierarchical *] {
+  if {[get_property $inst is_hierarchical]} continue
+  incr leaves
+  if {[get_property $inst liberty_cell] eq ""} {
+    lappend unlinked [get_full_name $inst]
+  }
+}
+puts "flat linked $leaves [llength $unlinked]"
+foreach name [lrange $unlinked 0 9] {
+  puts "flat unlinked $name"
+}
+foreach instance $::env(FLAT_INSTANCES) {
+  set found [get_cells -quiet $instance]
+  if {$found eq "" || [get_property $found ref_name] ne "pfu_port"} {
+    puts "flat missing_instance $instance"
+  }
+}
+
+# a SPEF written from a flat layout whose names hold slashes says so with another divider
+proc spef_divider {path} {
+  set stream [open $path]
+  set divider /
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+    if {[string match "\*D_NET*" $line]} break
+  }
+  close $stream
+  return $divider
+}
+
+# the top's SPEF first: it makes each boundary net's network, and every partition's SPEF read with -path
+# then joins its side to that network; in the other order the top's networks replace the partitions'
+proc read_parasitics {} {
+  sta::set_path_divider [spef_divider $::env(FLAT_TOP_SPEF)]
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach instance $::env(FLAT_INSTANCES) {
+    sta::set_path_divider [spef_divider $::env(FLAT_PORT_SPEF)]
+    read_spef -path $instance $::env(FLAT_PORT_SPEF)
+  }
+  sta::set_path_divider /
+}
+
+# parasitics before the SDC, so that the budgets' reference register is found on the real tree
+read_parasitics
+
+# functional mode as signoff times it: scan_en held low by the SDC's own branch
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+source $::env(FLAT_SDC)
+foreach clock [all_clocks] {
+  set_propagated_clock $clock
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# the partition's macros have a typical view only; the top's SDC derates its own macros, the partition's
+# SDC these, so the flat run applies the partition's 10% here
+foreach macro $::env(FLAT_PARTITION_MACROS) {
+  set cells [get_lib_cells -quiet */$macro]
+  if {$cells eq ""} {
+    error "no Liberty cell $macro"
+  }
+  set_timing_derate -early 0.90 -cell_delay $cells
+  set_timing_derate -late 1.10 -cell_delay $cells
+}
+
+# read again, since a load that the SDC sets after parasitics is otherwise left out of the reduced nets
+read_parasitics
+
+# drivers without parasitics, leaving out those whose net reaches nothing else (unused outputs and inputs)
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set section ""
+set unannotated {}
+set partial {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set section unannotated
+  } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+    set section partial
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    set pin [sta::find_pin $name]
+    if {$section eq "unannotated" && $pin ne "NULL"} {
+      set net [$pin net]
+      if {$net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1} continue
+    }
+    lappend $section $name
+  }
+}
+puts "flat annotation [llength $unannotated] [llength $partial]"
+foreach name [lrange [concat $unannotated $partial] 0 19] {
+  puts "flat unannotated $name"
+}
+
+# whole design
+foreach {check side} {setup max hold min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  puts "flat design $check $worst $total"
+}
+
+# worst path through each port group of each partition, by direction
+proc worst_through {pins side} {
+  set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+  set worst ""
+  foreach end $ends {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set start [[[$end path] start_path] pin]
+      set worst [list $slack [get_full_name $start] [get_full_name [$end pin]]]
+    }
+  }
+  return $worst
+}
+
+foreach instance $::env(FLAT_INSTANCES) {
+  foreach {group patterns} $::env(FLAT_GROUPS) {
+    foreach direction {input output} {
+      set pins {}
+      foreach pattern $patterns {
+        foreach pin [get_pins -quiet $instance/$pattern] {
+          if {[get_property $pin direction] eq $direction} {
+            lappend pins $pin
+          }
+        }
+      }
+      if {![llength $pins]} continue
+      foreach {check side} {setup max hold min} {
+        set worst [worst_through $pins $side]
+        if {$worst eq ""} {
+          puts "flat port $instance $group $direction [llength $pins] $check none"
+        } else {
+          puts "flat port $instance $group $direction [llength $pins] $check [join $worst { }]"
+        }
+      }
+    }
+  }
+}
+puts "flat done"
