@@ -11,7 +11,7 @@ Every outbound header is compared bit for bit with the result that the interface
 Runs
 ----
 
-The runs are selected by ``+test=NAME``. All twelve together take about 13 s of simulation.
+The runs are selected by ``+test=NAME``. All twelve together take about 14 s of simulation.
 
 ============ ===============================================================================
 run          contents
@@ -19,7 +19,9 @@ run          contents
 workload     warm contexts, then back-to-back hits on all four ports with the north ports
              ready; prints ``headers_per_kcycle`` and ``hit_latency_cycles``; many keys
              filled and hit at the hit latency
-misses       R1 on every port, slotless heads while every slot is busy (S3)
+misses       R1 on every port, slotless heads while every slot is busy (S3), a read parked
+             for order that misses again on its replay with every slot busy (S3), a freed
+             slot reserved for the waiting head before a new miss, for each slot (S3)
 order        R4 with an invalidation and with an eviction between the replays, a freed slot
              going to a head that misses again (S3), posted writes on every function
 queue        a full queue of parked posted writes (S2), one cold key at full rate until
@@ -78,6 +80,37 @@ mutant change                                           why no test at the ports
 
 The RTL's own assertion that each slot's count equals the entries that wait on it would catch mutant 93 if it could occur, but signoff simulates mutants without assertions.
 
+The partition has a draw of its own (``signoff/pfu_port.toml``), made in ``u_port0`` and judged by the same runs, so only phases on root port 0 can catch it. ``signoff --only mutants`` on pfu_port at the working tree of this landing caught 27 of 30 and 20 of 20, in 313 s on 2 cores. Before the two phases below it caught 25 of 30 and passed the control draw.
+
+Mutant 7 never sets the reservation flag of slot 3, so a slot freed while a head waits for one stays open, and a new miss that reaches the park decision before the head's replay takes it. A ``misses`` phase fills the eight slots of port 0 with keys whose walks are held, parks a ninth key's read as a waiting head, releases one walk and offers a new key's read 0 to 22 cycles later, for each slot. The new key must not be walked before the head. A trial is aimed when the new read is accepted in the four cycles before the read that frees the slot leaves the north port, because it then reaches the park decision while the slot is free and reserved, and the phase fails when no offset of a slot is aimed.
+
+Mutant 29 drops a head from the queue of waiting heads when its replay misses again and finds no slot, so it is never replayed. Another ``misses`` phase parks a read for order behind a posted write, invalidates the read's key and parks a slotless head of another function while every slot is busy. The write's slot is then reserved for that head, so the read misses on its replay, finds no slot and waits for the next one. The phase checks that the head is walked first and that every header leaves.
+
+The mutants below survive in the partition's draw. Mutant 19 changes nothing that any run reaches, and mutants 2 and 23 change the ports only where the interface fixes nothing.
+
+====== ================================================ ==========================================================
+mutant change                                           why no test at the ports can catch it
+====== ================================================ ==========================================================
+2      bit 0 of the kind stuck at 0 in the atomic       Headers of the reserved kind 11 then need the write
+       compare of the permission check                  permission. Every such header reaches the policy stage
+                                                        marked unsupported, which overrides the permission
+                                                        result, and none parks or replays. Only ``out_hdr``
+                                                        changes while ``out_valid`` is low, when the output
+                                                        register takes a pipeline bubble that still holds the
+                                                        last reserved-kind header without the mark. The
+                                                        interface leaves ``out_hdr`` undefined then.
+19     the compare with queue entry 31 inverted where   The queue takes the lowest free entry, so it takes
+       a head that parks again drops its reservation    entry 31 only with the other 31 in use, which
+                                                        ``in_ready`` never allows: it keeps one entry free.
+                                                        Entry 31 is never used or reserved, and the flag that
+                                                        the mutant clears is always 0. No run used it.
+23     the shortcut that makes an entry eligible at     Without it the entry becomes eligible when that replay
+       once when it is appended behind an entry of its  passes P3, a few cycles later. Every header keeps
+       function whose replay is under way, lost         its content and the order that the rules fix; only the
+                                                        cycle in which a parked header leaves moves. The
+                                                        interface gives no latency for a parked header.
+====== ================================================ ==========================================================
+
 Register port with a slow core clock
 ------------------------------------
 
@@ -90,7 +123,7 @@ A management reset that drops a request before the core side has seen it lets th
 Coverage
 --------
 
-signoff measures line and branch coverage over all twelve runs together, and CI runs it at both levels (``make ci``). At the RTL of this landing it read 99.39% of lines and 99.36% of branches at the top, against the bar of 90% (``signoff run signoff/pfu_top.toml --only coverage``). Three points are not reached: a slotless head that missed and is parked again after its replay (``pfu_port_replay.sv``), the walk-fault count saturating at 0xffff (``pfu_reg_core.sv``), which needs 65,535 faulted walks, and a second-level miss that joins a walk already under way for the same key (``pfu_walker.sv``), which may not be reachable from the ports.
+signoff measures line and branch coverage over all twelve runs together, and CI runs it at both levels (``make ci``). At the RTL of this landing it read 99.65% of lines and 99.57% of branches at the top, against the bar of 90% (``signoff run signoff/pfu_top.toml --only coverage``). Two points are not reached: the walk-fault count saturating at 0xffff (``pfu_reg_core.sv``), which needs 65,535 faulted walks, and a second-level miss that joins a walk already under way for the same key (``pfu_walker.sv``), which may not be reachable from the ports. A head that missed and is parked again after its replay (``pfu_port_replay.sv``) is now reached by the ``misses`` run.
 
 Four-state simulation
 ---------------------

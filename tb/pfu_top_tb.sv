@@ -1316,6 +1316,75 @@ module pfu_top_tb;
     end
   endtask
 
+  // eight reads of eight new keys, each the only entry of its function, take every slot of port 0 in
+  // order, so that key n holds slot n; their walks wait at the table read until released
+  task automatic fill_slots(output logic [29:0] crowd [8], input int group, input string what);
+    /* verilator unroll_disable */
+    for (int n = 0; n < 8; n++) begin
+      crowd[n] = new_key(0, 20 + n);
+      define_key(crowd[n], random_entry());
+      u_memory.hold('1, table_address(crowd[n]));
+      send_key(crowd[n], KIND_READ, group);
+      wait_walks(crowd[n], 1, 2000, what);
+    end
+  endtask
+
+  // a slot frees while a head waits for one, and a new key's read is offered a chosen number of cycles
+  // after the release: the freed slot is reserved for the head, so the new key is walked after it. the
+  // trial is aimed when the new read is accepted in the four cycles before the read that frees the slot
+  // leaves, so that it reaches the park decision while the slot is free and reserved
+  task automatic reservation_trial(int slot, int offset, int group, string what, output bit aimed);
+    logic [29:0] crowd [8];
+    logic [29:0] head;
+    logic [29:0] late;
+    longint      left;
+    longint      taken;
+    int unsigned accepted;
+    fill_slots(crowd, group, what);
+    head = new_key(0, 28);
+    late = new_key(0, 29);
+    define_key(head, random_entry());
+    define_key(late, random_entry());
+    send_key(head, KIND_READ, group + 1);
+    wait_cycles(30);
+    u_memory.release_match(table_address(crowd[slot]));
+    accepted = accepted_in(group + 1);
+    left = -1;
+    taken = -1;
+    /* verilator unroll_disable */
+    for (int k = 0; left < 0 || taken < 0; k++) begin
+      if (k == offset) begin
+        send_key(late, KIND_READ, group + 1);
+      end
+      if (k > 2000) begin
+        fail_pending($sformatf("%s: slot %0d, offset %0d: the released read or the new read did not pass", what, slot,
+                               offset));
+      end
+      @(posedge core_clk);
+      if (left < 0 && pending_in(group) == 7) begin
+        left = cycle;
+      end
+      if (taken < 0 && accepted_in(group + 1) > accepted) begin
+        taken = cycle;
+      end
+    end
+    aimed = taken < left && taken + 4 >= left;
+    wait_walks(head, 1, 2000, what);
+    if (walks_of(late) != 0) begin
+      fail($sformatf("%s: slot %0d, offset %0d: a new miss took the slot reserved for the waiting head", what, slot,
+                     offset));
+    end
+    wait_group(group + 1, 3000, what);
+    if (pending_in(group) != 7) begin
+      fail($sformatf("%s: slot %0d, offset %0d: %0d of the seven reads with held walks left", what, slot, offset,
+                     7 - pending_in(group)));
+    end
+    u_memory.release_all();
+    wait_group(group, 3000, what);
+    expect_walks(head, 1, what);
+    expect_walks(late, 1, what);
+  endtask
+
   // misses and replays: R1, and slotless misses beside hits
   task automatic test_misses();
     logic [29:0] keys [$];
@@ -1482,6 +1551,86 @@ module pfu_top_tb;
     end
     register_check(REG_STATUS, 32'h0, 32'h0000_0f01, "slotless misses: idle");
     expect_partition_status(0, 0, 0, "slotless misses, idle");
+
+    phase("misses: S3, a read parked for order misses again on its replay while every slot is busy and the freed slot is reserved for an older head");
+    setup_function(0, 2);
+    setup_function(0, 3);
+    setup_function(0, 4);
+    /* verilator unroll_disable */
+    for (int n = 0; n < 2; n++) begin
+      key[n] = new_key(0, 2);
+      define_key(key[n], random_entry());
+    end
+    keys.delete();
+    keys.push_back(key[1]);
+    warm(keys, 40);
+    crowd.delete();
+    /* verilator unroll_disable */
+    for (int n = 0; n < 8; n++) begin
+      crowd.push_back(new_key(0, n < 7 ? 3 : 4));
+      define_key(crowd[n], random_entry());
+    end
+    u_memory.hold('1, table_address(key[0]));
+    u_memory.hold(48'hffff_ffff_e000, directory_base(0, 3));
+    strict_order[0][2] = 1;
+    send_key(key[0], KIND_POSTED, 41);
+    wait_walks(key[0], 1, 2000, "parked read misses again");
+    /* verilator unroll_disable */
+    for (int n = 0; n < 7; n++) begin
+      send_key(crowd[n], KIND_READ, 42);
+    end
+    wait_cycles(100);
+    // the read hits and parks behind the posted write; the last key's read misses with every slot busy
+    // and heads its function, so it waits for a slot
+    send_key(key[1], KIND_READ, 41);
+    wait_cycles(20);
+    send_key(crowd[7], KIND_READ, 43);
+    wait_cycles(100);
+    expect_partition_status(0, 10, 8, "parked read misses again");
+    renew_entry(key[1]);
+    invalidate(INV_PASID, 0, 2, key[1][19:0], 3000, "parked read misses again");
+    // the write's slot frees and is reserved for the waiting head; the read then heads its function,
+    // misses on its replay, finds no slot and waits for the next one
+    u_memory.release_match(table_address(key[0]));
+    wait_walks(crowd[7], 1, 2000, "parked read misses again, the waiting head");
+    if (walks_of(key[1]) != 1) begin
+      fail("parked read misses again: the freed slot went to the read, not to the older waiting head");
+    end
+    wait_group(43, 3000, "parked read misses again, the waiting head");
+    wait_group(41, 3000, "parked read misses again");
+    strict_order[0][2] = 0;
+    expect_walks(key[1], 2, "parked read misses again");
+    if (pending_in(42) != 7) begin
+      fail($sformatf("parked read misses again: %0d of the seven reads with held walks left", 7 - pending_in(42)));
+    end
+    u_memory.release_all();
+    wait_group(42, 3000, "parked read misses again, release");
+    expect_partition_status(0, 0, 0, "parked read misses again, idle");
+
+    phase("misses: S3, a freed slot is reserved for the waiting head before a new miss that arrives meanwhile, every slot and offset");
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 4;
+    u_memory.arready_pct = 100;
+    /* verilator unroll_disable */
+    for (int n = 20; n < 30; n++) begin
+      setup_function(0, n);
+    end
+    /* verilator unroll_disable */
+    for (int slot = 0; slot < 8; slot++) begin
+      bit aimed;
+      bit any_aimed;
+      any_aimed = 0;
+      /* verilator unroll_disable */
+      for (int offset = 0; offset < 24; offset += 2) begin
+        reservation_trial(slot, offset, 44, "reserved slot", aimed);
+        any_aimed = any_aimed || aimed;
+      end
+      if (!any_aimed) begin
+        fail($sformatf("reserved slot: no offset brought the new read to slot %0d while it was free and reserved", slot));
+      end
+    end
+
+    expect_partition_status(0, 0, 0, "reserved slots, idle");
   endtask
 
   // posted order: R4 with an invalidation and with an eviction, and posted writes among misses
