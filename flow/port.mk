@@ -11,20 +11,30 @@ PORT_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(PORT_FLOW)/config.mk WORK_HOME=$(CURDIR)/$(PORT_ORFS) \
   PORT_RTL="$(abspath $(PORT_RTL))" DONT_USE_CELLS="$(PORT_DONT_USE)"
 
+PORT_THREADS ?= 8
 PORT_STAGE = PORT_BUILD=$(PORT_BUILD) PORT_FLOW=$(PORT_FLOW) DONT_USE_CELLS="$(PORT_DONT_USE)" \
-  openroad -exit -no_init -no_splash -threads 8
+  openroad -exit -no_init -no_splash -threads $(PORT_THREADS)
 
 PORT_COMMON = $(PORT_FLOW)/setup.tcl $(PORT_FLOW)/checks.tcl constraints/pfu_port/func.sdc
 
-.PHONY: port-synth port-floorplan port-pdn port-place port-check port-early port-image port-cts port-groute port-route port-gds port-views
+.PHONY: port-synth port-floorplan port-pdn port-place port-check port-early port-image port-cts port-groute port-route port-eco port-gds port-views
 
 port-synth: $(PORT_BUILD)/synth.odb
 port-floorplan: $(PORT_BUILD)/floorplan.odb
 port-pdn: $(PORT_BUILD)/pdn.odb
 port-place: $(PORT_BUILD)/placed.odb
 
+# the cells barred from synthesis, rewritten only when they change, so that other edits to this file
+# leave the netlist alone
+$(PORT_BUILD)/synth.settings: FORCE
+	@mkdir -p $(PORT_BUILD)
+	@echo '$(PORT_DONT_USE)' | cmp -s - $@ || echo '$(PORT_DONT_USE)' > $@
+
+.PHONY: FORCE
+FORCE:
+
 # a failed synthesis runs once more, as the top's does, for the same Yosys crash
-$(PORT_BUILD)/synth.odb: $(PORT_FLOW)/config.mk flow/port.mk constraints/pfu_port/func.sdc \
+$(PORT_BUILD)/synth.odb: $(PORT_FLOW)/config.mk $(PORT_BUILD)/synth.settings constraints/pfu_port/func.sdc \
                          $(wildcard rtl/common/*.sv) $(PORT_RTL)
 	mkdir -p $(PORT_BUILD)
 	$(PORT_ORFS_MAKE) clean_synth
@@ -55,9 +65,15 @@ $(PORT_BUILD)/groute.odb: $(PORT_BUILD)/cts.odb $(PORT_FLOW)/groute.tcl $(PORT_C
 $(PORT_BUILD)/droute.odb: $(PORT_BUILD)/groute.odb $(PORT_FLOW)/droute.tcl $(PORT_COMMON)
 	$(PORT_STAGE) $(PORT_FLOW)/droute.tcl > $(PORT_BUILD)/droute.log 2>&1 || { tail -20 $(PORT_BUILD)/droute.log; exit 1; }
 
+# timing repair on the routed database, its cells legalised around the routed ones and their nets routed again
+port-eco: $(PORT_BUILD)/eco.odb
+
+$(PORT_BUILD)/eco.odb: $(PORT_BUILD)/droute.odb $(PORT_FLOW)/eco.tcl $(PORT_COMMON)
+	$(PORT_STAGE) $(PORT_FLOW)/eco.tcl > $(PORT_BUILD)/eco.log 2>&1 || { tail -20 $(PORT_BUILD)/eco.log; exit 1; }
+
 port-gds: $(PORT_BUILD)/final.gds
 
-$(PORT_BUILD)/final.odb: $(PORT_BUILD)/droute.odb $(PORT_FLOW)/finish.tcl $(PORT_COMMON)
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/eco.odb $(PORT_FLOW)/finish.tcl $(PORT_COMMON)
 	$(PORT_STAGE) $(PORT_FLOW)/finish.tcl > $(PORT_BUILD)/finish.log 2>&1 || { tail -20 $(PORT_BUILD)/finish.log; exit 1; }
 
 # the platform's layer map and LEFs in a run-time copy of its KLayout technology, with the LEF paths

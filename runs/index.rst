@@ -211,3 +211,24 @@ the standard cells' (taps included), without the macros. The records give the to
      - 0
      - not routed
      - 26,755 cells
+   * - ``pfu_port_final.rst``
+     - port-9
+     - scripts of this landing before the SRAM clock buffers, the macro power straps and the ECO's
+       last form; RTL of e9b1f63
+     - detailed route (0 violations), then ECO, fill and GDS
+     - +64.6 after detailed route; -4.1 at sign-off
+     - 0 after detailed route; -27.7 at sign-off (9 endpoints)
+     - -21.2 after detailed route; -9.2 at sign-off (2 endpoints)
+     - 0
+     - 0 (router and sign-off)
+     - 5,010 um2 (sign-off)
+   * - ``pfu_port_final.rst``
+     - port-10
+     - the scripts of this landing; RTL of e9b1f63
+     - GDS and views; full sign-off (25 passed, 3 failed)
+     - +39.4 in the flow; -2.4 at sign-off (1 endpoint)
+     - -2.4 at sign-off
+     - -20.4 in the flow; -5.2 at sign-off (7 endpoints)
+     - 0
+     - 0 (router and sign-off)
+     - 5,027 um2 (sign-off)

@@ -167,8 +167,8 @@ def check_macros(block, settings):
         return
     top = lambda insts: max(inst.getBBox().yMax() for inst in insts)
     bottom = lambda insts: min(inst.getBBox().yMin() for inst in insts)
-    if top(found[QUEUE]) > EAST_PIN_TOP_UM * block.getDbUnitsPerMicron() + halo:
-        miss("replay queue macros reach above the east-edge pins")
+    if bottom(found[QUEUE]) > core.yMin() + 2 * halo:
+        miss("replay queue macros do not start at the south edge, beside the east-edge pins")
     if bottom(found[TAG]) < top(found[QUEUE]) or bottom(found[POLICY]) < top(found[TAG]):
         miss("macros are not stacked queue, tags, policy from the south")
     for inst in found[TAG] + found[POLICY]:
@@ -178,7 +178,7 @@ def check_macros(block, settings):
         if inst.getBBox().xMin() < spine:
             miss(f"replay queue macro {inst.getName()} is west of the spine")
     if len(misses) == start:
-        passed("macros: queue in the south-east, tags and policy against the east edge, pins toward the spine")
+        passed("macros: queue up from the south-east corner, tags and policy against the east edge, pins toward the spine")
 
 
 def check_keep_outs(block):

@@ -1,5 +1,6 @@
 set stage_input $::env(PORT_BUILD)/placed.odb
 source $::env(PORT_FLOW)/setup.tcl
+source $::env(PORT_FLOW)/scan.tcl
 
 # The tree builder puts the SRAMs on a macro tree of their own, clocked well before the flops.
 # Their clock pins leave the root net here and join the register tree's leaves once it is built.
@@ -51,7 +52,11 @@ if {![llength $leaves]} {
   error "cts: no leaf of the register tree found"
 }
 
-# each SRAM clock pin joins the leaf whose driver is nearest
+# each SRAM clock pin (25 fF, fifty flops' load) gets a buffer of its own beside it, driven from the net
+# above the nearest leaf, so that it arrives with that leaf's flops. Hung on a leaf net directly, three
+# leaves reached 93 ps of clock slew at TT, where sign-off allows 60.
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
 foreach iterm $sram_clock_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
@@ -61,16 +66,30 @@ foreach iterm $sram_clock_pins {
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
-          set best $net
+          set best $driver
           set best_distance $distance
         }
       }
     }
   }
-  $iterm connect $best
-  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [ord::dbu_to_microns $best_distance] um from its driver"
+  set parent [[[$best getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "cts_sram_buffer_$index"]
+  set output [odb::dbNet_create $block "cts_sram_clock_$index"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  $buffer setLocation [expr {int($pin_x) - 2000}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on its own buffer from [$parent getName]"
+  incr index
 }
+global_connect
+detailed_placement
 
+# the chains were stitched by location before the tree; regrouped by leaf, fewer shifts cross
+# between differently clocked flops, which is where the hold repair spends its buffers
+scan_restitch $block $scan_chains
 detailed_placement
 
 # budgets now count from the tree's mean arrival, so the constraints are read again before repair

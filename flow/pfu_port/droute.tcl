@@ -5,7 +5,10 @@ source $::env(PORT_FLOW)/setup.tcl
 set reports $::env(PORT_BUILD)/reports
 file mkdir $reports
 set_routing_layers -signal M2-M6 -clock M4-M6
-detailed_route -output_drc $reports/droute_drc.rpt -output_maze $reports/droute_maze.log -verbose 1
+# the router's count had fallen to 164 after 16 iterations when it rose to 1,555 at the next, on the
+# earlier floorplan; the run stops at 40, and whatever is left stands in the report
+detailed_route -output_drc $reports/droute_drc.rpt -output_maze $reports/droute_maze.log -verbose 1 \
+  -droute_end_iter 40
 
 # every signal net with a driver and a load has wires
 set unrouted 0

@@ -50,23 +50,23 @@ proc on_grid {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
 }
 
-# replay queue: two columns of two in the south-east corner, beside the east-edge pins; the strip
-# between them and the edge holds the pin buffers and the miss slots
+# replay queue: one column up from the south edge, beside the east-edge pins, with the pin buffers
+# and the miss slots in the strip between it and the edge. Two columns of two left the east column's
+# pins facing the back of the west one across a 4 um channel, where global routing overflowed.
 set pin_strip 8.0
 lassign [master_size fakeregfile_32x46] queue_width queue_height
-set queue [macros_of $block fakeregfile_32x46]
-set columns [list \
-  [expr {$core_east - $pin_strip - 2 * $queue_width - 2 * $halo}] \
-  [expr {$core_east - $pin_strip - $queue_width}]]
-set rows [list [expr {$margin + $halo}] [expr {$margin + 3 * $halo + $queue_height}]]
-foreach name $queue x [concat $columns $columns] y [list [lindex $rows 0] [lindex $rows 0] [lindex $rows 1] [lindex $rows 1]] {
-  place_macro -macro_name $name -location [list [on_grid $x $site] [on_grid $y $row]] -orientation R0
+set queue_x [expr {$core_east - $pin_strip - $queue_width}]
+set y [expr {$margin + $halo}]
+foreach name [macros_of $block fakeregfile_32x46] {
+  place_macro -macro_name $name -location [list [on_grid $queue_x $site] [on_grid $y $row]] -orientation R0
+  set y [expr {$y + $queue_height + 2 * $halo}]
 }
-set queue_top [expr {[lindex $rows 1] + $queue_height + $halo}]
+set queue_top $y
+set queue_west [expr {$queue_x - $halo}]
 
 # tag macros stacked above the queue against the east edge, way 0 lowest
 lassign [master_size fakeram7_64x28] tag_width tag_height
-set y [expr {$queue_top + $halo}]
+set y $queue_top
 foreach name [macros_of $block fakeram7_64x28] {
   place_macro -macro_name $name -location [list [on_grid [expr {$core_east - $tag_width}] $site] [on_grid $y $row]] -orientation R0
   set y [expr {$y + $tag_height + 2 * $halo}]
@@ -109,10 +109,11 @@ proc edge_group {block region patterns} {
   }
 }
 
-# south: headers in, with clock and reset at the centre
+# south: headers in, west of the queue column so that none has to pass under it, with clock and
+# reset at the centre
 set centre [expr {$die_width / 2}]
 set_io_pin_constraint -region bottom:[expr {$centre - 1.0}]-[expr {$centre + 1.0}] -pin_names {core_clk rst_n}
-edge_group $block bottom:2-[expr {$die_width - 2}] {in_valid in_ready in_hdr}
+edge_group $block bottom:2-[expr {$queue_west - 2}] {in_valid in_ready in_hdr}
 
 # north: headers out
 edge_group $block top:2-[expr {$die_width - 2}] {out_valid out_ready out_hdr}

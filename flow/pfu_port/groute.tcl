@@ -17,22 +17,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair against global-route parasitics, then route again from scratch: the hold buffers move too
-# many cells for an incremental route, which ran for over ten minutes without ending. The new routes
-# move slack by some tens of ps, so a second, small repair follows. Margins of 20 ps of setup and
-# 10 ps of hold here added buffers enough to leave the south edge overflowing.
+# many cells for an incremental route, which ran for over ten minutes without ending. Margins of 20 ps
+# of setup and 10 ps of hold here added buffers enough to leave the south edge overflowing. What the
+# new routes move is left to the detailed route's extraction and the ECO stage after it.
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
 detailed_placement
 optimize_mirroring
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_repaired.rpt -verbose
-
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
 
 check_placement -verbose
 check_macros $block

@@ -4,7 +4,9 @@ source $::env(PORT_FLOW)/scan.tcl
 check_macros $block
 check_supplies $block
 
-global_placement -density 0.60 -routability_driven -timing_driven
+# the placed cells cover about 40% of the rows outside the macros; a target near that spreads them
+# evenly, where 0.60 left them packed in the south-west and the corners beside the queue crowded
+global_placement -density 0.55 -routability_driven -timing_driven
 
 # chains follow the placed flops
 scan_stitch $block $scan_chains

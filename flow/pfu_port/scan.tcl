@@ -187,3 +187,124 @@ proc scan_drive_port {block name net} {
   }
   $bterm connect $net
 }
+
+# the flop or port that feeds a scan input, through any buffers on the way, and those buffers
+proc scan_source {net} {
+  set buffers {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      if {[llength [$net getBTerms]]} {
+        return [list port [lindex [$net getBTerms] 0] $buffers]
+      }
+      error "scan: net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDF* $master_name]} {
+      return [list flop $inst $buffers]
+    }
+    if {![string match BUF* $master_name]} {
+      error "scan: [$inst getName] ($master_name) on a scan path"
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# once the tree is built, each chain visits its flops leaf by leaf, in the order in which it first
+# reached each leaf, so that a shift crosses between leaves only where a group ends; a synchronizer's
+# first stage stays right ahead of the flop that it feeds
+proc scan_restitch {block chains} {
+  set next [dict create]
+  set link_buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [scan_source [[$inst findITerm SI] getNet]] kind source buffers
+    set key [$source getName]
+    if {[dict exists $next $key]} {
+      error "scan: $key feeds two scan inputs"
+    }
+    dict set next $key $inst
+    if {$kind eq "flop"} {
+      lappend link_buffers {*}$buffers
+    }
+  }
+
+  set crossings_before 0
+  set crossings_after 0
+  set stitched 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set flops {}
+    set key "scan_in\[$chain\]"
+    while {[dict exists $next $key]} {
+      set inst [dict get $next $key]
+      lappend flops $inst
+      set key [$inst getName]
+    }
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    lassign [scan_source $out_net] kind last out_buffers
+    if {$kind ne "flop" || $last ne [lindex $flops end]} {
+      error "scan: chain $chain does not end on scan_out\[$chain\]"
+    }
+    set port_input [[lindex $out_buffers end] findITerm A]
+    set input [[[lindex $flops 0] findITerm SI] getNet]
+
+    set groups [dict create]
+    set previous_leaf ""
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+      set unit [list [lindex $flops $index]]
+      if {[string match *first_stage* [[lindex $unit 0] getName]] && $index + 1 < [llength $flops]} {
+        incr index
+        lappend unit [lindex $flops $index]
+      }
+      set leaf [[[[lindex $unit 0] findITerm CLK] getNet] getName]
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+        incr crossings_before
+      }
+      set previous_leaf $leaf
+      dict lappend groups $leaf $unit
+    }
+
+    foreach inst $flops {
+      [$inst findITerm SI] disconnect
+    }
+    $port_input disconnect
+    set previous $input
+    set order {}
+    dict for {leaf members} $groups {
+      foreach unit $members {
+        foreach inst $unit {
+          [$inst findITerm SI] connect $previous
+          set previous [scan_output_net $block $inst]
+          lappend order $inst
+        }
+      }
+      incr crossings_after
+    }
+    incr crossings_after -1
+    if {[string match *first_stage* [[lindex $order end] getName]]} {
+      error "scan: chain $chain ends on a synchronizer's first stage"
+    }
+    $port_input connect $previous
+    if {[llength $order] != [llength $flops]} {
+      error "scan: chain $chain has [llength $order] flops after restitching, [llength $flops] before"
+    }
+    incr stitched [llength $order]
+  }
+  if {$stitched != [dict size $next]} {
+    error "scan: $stitched flops on the chains, [dict size $next] scan flops"
+  }
+
+  # buffers that served the old links now drive nothing
+  foreach inst $link_buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+      odb::dbNet_destroy $output
+    }
+  }
+  puts "scan: chains restitched by clock leaf, $crossings_before leaf crossings before, $crossings_after after, [llength $link_buffers] link buffers removed"
+}
