@@ -4,26 +4,41 @@ TOP_SCRIPTS = flow/pfu_top
 TOP_SDC = constraints/pfu_top/func.sdc
 TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
 
-# partition views: abstract and timing from the placed partition
-TOP_PORT_ODB ?= build/pfu_port/placed.odb
-TOP_VIEWS = $(TOP_DIR)/port
-TOP_VIEW_FILES = $(TOP_VIEWS)/pfu_port.lef $(TOP_VIEWS)/pfu_port_slow.lib $(TOP_VIEWS)/pfu_port_typical.lib $(TOP_VIEWS)/pfu_port_fast.lib
-
 # the stock flow pins its thread count; the flops must keep scan twins, so DFFHQx4 is barred on the command line
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
-  WORK_HOME=$(abspath $(TOP_DIR)/orfs) TOP_RTL="$(abspath $(TOP_RTL))" \
+  WORK_HOME=$(abspath $(TOP_DIR)/orfs) TOP_RTL="$(abspath $(TOP_RTL))" PORT_VIEWS=$(abspath $(TOP_VIEWS)) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
-TOP_OPENROAD = PROJECT_DIR=$(CURDIR) QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_init -exit
+TOP_THREADS ?= 4
+TOP_OPENROAD = PROJECT_DIR=$(CURDIR) TOP_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_THREADS) -no_init -exit
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-groute top-early
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-gds top-clock-report top-early
 
-$(TOP_VIEW_FILES) &: $(TOP_PORT_ODB) $(TOP_SCRIPTS)/port_views.tcl constraints/pfu_port/func.sdc
-	@test -f $(TOP_PORT_ODB) || { echo "no placed partition at $(TOP_PORT_ODB)"; exit 1; }
+# Partition views: the routed partition's own (TOP_PORT_VIEWS) once they exist, else written here from
+# its database (TOP_PORT_ODB), with its tree's latency when it has one; source.txt says which. Neither
+# the partition's database nor its LEF is named as an input, since their own rules would then rebuild
+# the partition from here
+TOP_PORT_VIEWS ?= build/pfu_port/views
+TOP_PORT_ODB ?= build/pfu_port/placed.odb
+TOP_VIEWS = $(TOP_DIR)/port
+TOP_VIEW_NAMES = pfu_port.lef pfu_port_slow.lib pfu_port_typical.lib pfu_port_fast.lib
+TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,$(TOP_VIEW_NAMES))
+TOP_ROUTED_VIEWS = $(wildcard $(addprefix $(TOP_PORT_VIEWS)/,$(filter %.lib,$(TOP_VIEW_NAMES))))
+TOP_VIEW_INPUTS = $(if $(TOP_ROUTED_VIEWS),$(TOP_ROUTED_VIEWS),$(TOP_SCRIPTS)/port_views.tcl constraints/pfu_port/func.sdc)
+
+$(TOP_VIEW_FILES) &: $(TOP_VIEW_INPUTS)
 	mkdir -p $(TOP_VIEWS)
-	for corner in slow typical fast; do \
-	  (cd $(TOP_VIEWS) && PROJECT_DIR=$(CURDIR) PORT_ODB=$(abspath $(TOP_PORT_ODB)) VIEW_CORNER=$$corner \
-	    openroad -threads 4 -no_init -exit $(CURDIR)/$(TOP_SCRIPTS)/port_views.tcl) > $(TOP_VIEWS)/$$corner.log 2>&1 || exit 1; \
-	done
+	@if test -f $(TOP_PORT_VIEWS)/pfu_port.lef && test -n "$(TOP_ROUTED_VIEWS)"; then \
+	  echo "top views: the routed partition's, from $(TOP_PORT_VIEWS)"; \
+	  cp $(addprefix $(TOP_PORT_VIEWS)/,$(TOP_VIEW_NAMES)) $(TOP_VIEWS)/ || exit 1; \
+	else \
+	  test -f $(TOP_PORT_ODB) || { echo "no partition database at $(TOP_PORT_ODB)"; exit 1; }; \
+	  echo "top views: written from $(TOP_PORT_ODB), no routed views in $(TOP_PORT_VIEWS)"; \
+	  for corner in slow typical fast; do \
+	    (cd $(TOP_VIEWS) && PROJECT_DIR=$(CURDIR) PORT_ODB=$(abspath $(TOP_PORT_ODB)) VIEW_CORNER=$$corner \
+	      openroad -threads 4 -no_init -exit $(CURDIR)/$(TOP_SCRIPTS)/port_views.tcl) > $(TOP_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	  done; \
+	fi
+	echo "$(if $(TOP_ROUTED_VIEWS),$(TOP_PORT_VIEWS),$(TOP_PORT_ODB))" > $(TOP_VIEWS)/source.txt
 
 top-views: $(TOP_VIEW_FILES)
 
@@ -53,10 +68,50 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS
 
 top-place: $(TOP_DIR)/placed.odb
 
-$(TOP_DIR)/groute.odb: $(TOP_DIR)/placed.odb $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/setup.tcl $(TOP_SCRIPTS)/congestion_map.py
+# the trunk and the column's tree, then repair against the tree's arrivals
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock.tcl $(TOP_SCRIPTS)/setup.tcl
+	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/cts.tcl > $(TOP_DIR)/cts.log 2>&1 || { tail -20 $(TOP_DIR)/cts.log; exit 1; }
+
+top-cts: $(TOP_DIR)/cts.odb
+
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/setup.tcl $(TOP_SCRIPTS)/congestion_map.py
 	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/groute.tcl > $(TOP_DIR)/groute.log 2>&1 || { tail -20 $(TOP_DIR)/groute.log; exit 1; }
 
 top-groute: $(TOP_DIR)/groute.odb
+
+$(TOP_DIR)/droute.odb: $(TOP_DIR)/groute.odb $(TOP_SCRIPTS)/droute.tcl $(TOP_SCRIPTS)/setup.tcl
+	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/droute.tcl > $(TOP_DIR)/droute.log 2>&1 || { tail -20 $(TOP_DIR)/droute.log; exit 1; }
+
+top-route: $(TOP_DIR)/droute.odb
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/droute.odb $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/setup.tcl
+	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/finish.tcl > $(TOP_DIR)/finish.log 2>&1 || { tail -20 $(TOP_DIR)/finish.log; exit 1; }
+
+# The partition's layout is merged as the cell pfu_port. It is checked for, not made: a prerequisite
+# would let the partition's own rule rebuild it from here
+TOP_PORT_GDS ?= build/pfu_port/final.gds
+TOP_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeregfile_128x64.lef) $(abspath $(TOP_VIEWS)/pfu_port.lef)
+TOP_GDS_CELLS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb
+	@test -f $(TOP_PORT_GDS) || { echo "no partition layout at $(TOP_PORT_GDS)"; exit 1; }
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(TOP_DIR)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pfu_top -rd in_def=$(TOP_DIR)/final.def \
+	  -rd in_files="$(TOP_GDS_CELLS) $(abspath $(TOP_PORT_GDS))" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1 || { rm -f $@; tail -20 $(TOP_DIR)/gds.log; exit 1; }
+
+top-gds: $(TOP_DIR)/final.gds
+
+# insertion delay and skew of each level of the clock, and the partitions against the top's registers
+TOP_CLOCK_STAGE ?= cts
+
+top-clock-report: $(TOP_DIR)/$(TOP_CLOCK_STAGE).odb scripts/clock_report.tcl $(TOP_SCRIPTS)/clock.tcl
+	mkdir -p $(TOP_DIR)/reports
+	CLOCK_STAGE=$(TOP_CLOCK_STAGE) $(TOP_OPENROAD) $(CURDIR)/scripts/clock_report.tcl > $(TOP_DIR)/reports/clock_$(TOP_CLOCK_STAGE).log 2>&1 || { tail -20 $(TOP_DIR)/reports/clock_$(TOP_CLOCK_STAGE).log; exit 1; }
+	cat $(TOP_DIR)/reports/clock_$(TOP_CLOCK_STAGE).rpt
 
 # constraints and taps before routing, on the placed database once there is one
 TOP_EARLY_INPUT = $(if $(wildcard $(TOP_DIR)/placed.odb),$(TOP_DIR)/placed.odb,$(TOP_DIR)/synth.v)

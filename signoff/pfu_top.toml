@@ -1,10 +1,15 @@
 include = "signoff/pfu_top.limits.toml"
 design = "designs/pfu_top.json"
 
+# the top's build folder; another one, such as a trial's, by -D build=FOLDER
+[vars]
+build = "build/pfu_top"
+port_build = "build/pfu_port"
+
 [files]
-synth = "build/pfu_top/synth.v"
-odb = "build/pfu_top/final.odb"
-gds = "build/pfu_top/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
@@ -39,12 +44,13 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
-# the hardened partition, by the views written from its placed database
+# the hardened partition, by the views that the top's build took: those written from the routed
+# partition, one corner a session, once it exists, else those of its placed database
 [[macro]]
 name = "pfu_port"
-lef = "build/pfu_top/port/pfu_port.lef"
-gds = "build/pfu_port/final.gds"
-lib = { slow = "build/pfu_top/port/pfu_port_slow.lib", typical = "build/pfu_top/port/pfu_port_typical.lib", fast = "build/pfu_top/port/pfu_port_fast.lib" }
+lef = "$build/port/pfu_port.lef"
+gds = "$port_build/final.gds"
+lib = { slow = "$build/port/pfu_port_slow.lib", typical = "$build/port/pfu_port_typical.lib", fast = "$build/port/pfu_port_fast.lib" }
 
 # register port, the request level into core_clk and the acknowledge and busy levels back
 [[crossing]]
@@ -57,6 +63,13 @@ reason = "four-phase handshake levels, each held until the other side answers"
 scheme = "qualified"
 from = ["u_reg_mgmt.request_write", "u_reg_mgmt.request_address", "u_reg_mgmt.request_wdata", "u_reg_core.rdata"]
 reason = "captured only after the synchronised request or acknowledge level, and stable until the handshake moves on"
+
+# bits 7:5 of a partition's miss function are tied low inside it, so its timing view gives them no arc
+[[crossing]]
+scheme = "static"
+from = ["u_port*.miss_function"]
+to = ["u_miss_arbiter.held_function"]
+reason = "a miss carries only functions 0 to 31, so bits 7:5 are constant 0; the other bits are timed by the view's arcs"
 
 # resets, asserted asynchronously and released through the reset synchronisers
 [[crossing]]

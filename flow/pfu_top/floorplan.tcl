@@ -1,4 +1,5 @@
-set stage_input $::env(PROJECT_DIR)/build/pfu_top/synth.v
+set build $::env(PROJECT_DIR)/$::env(TOP_DIR)
+set stage_input $build/synth.v
 source $::env(PROJECT_DIR)/flow/pfu_top/setup.tcl
 source $::env(PROJECT_DIR)/flow/pfu_top/scan.tcl
 
@@ -47,16 +48,31 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $platform/openRoad/make_tracks.tcl
 puts "die $die_width x $die_height um, column $column_x0 to $column_x1 um"
 
-# rows only in the centre column, from the south edge to the north edge, so that the band, the
-# channels and the margins carry no rails or via stacks and leave every track to routing
+# rows in the centre column, from the south edge to the north edge, a strip of rows along the foot of
+# the band for the clock trunk and the repeaters of the band's long wires, and one along the north
+# margin above the partitions for the port buffers there (run top-9 had 764 ports without one). The
+# rest of the band, the channels and the margins carry no rails or via stacks and leave every track to
+# routing
+set strip_rows 12
+set core_x1 [expr {$die_width - 1.08}]
 foreach row [$block getRows] {
   set site [$row getSite]
   set site_width [ord::dbu_to_microns [$site getWidth]]
   lassign [$row getOrigin] row_x row_y
-  set x0 [expr {[ord::dbu_to_microns $row_x] + ceil(($column_x0 - [ord::dbu_to_microns $row_x]) / $site_width) * $site_width}]
-  set sites [expr {int(floor(($column_x1 - $x0) / $site_width))}]
+  set origin [ord::dbu_to_microns $row_x]
   set name [$row getName]
   set orient [$row getOrient]
+  if {[scan $name ROW_%d index] == 1 && $index < $strip_rows} {
+    set x0 $origin
+    set x1 $core_x1
+  } elseif {[ord::dbu_to_microns $row_y] >= $port_y + $port_height + 2.0} {
+    set x0 $origin
+    set x1 $core_x1
+  } else {
+    set x0 [expr {$origin + ceil(($column_x0 - $origin) / $site_width) * $site_width}]
+    set x1 $column_x1
+  }
+  set sites [expr {int(floor(($x1 - $x0) / $site_width + 1e-6))}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site [um $x0] $row_y $orient HORIZONTAL $sites [$site getWidth]
 }
@@ -107,6 +123,20 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x 2 -halo_width_y 2
 
+# the column's logic stays off the strips at global placement, which lifts these blockages before repair
+set core [$block getCoreArea]
+set strip_top [$core yMin]
+foreach row [$block getRows] {
+  if {[[$row getBBox] xMin] < [um $column_x0] && [[$row getBBox] yMax] < [um $port_y]} {
+    set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}]
+  }
+}
+foreach {x0 x1} [list [$core xMin] [um $column_x0] [um $column_x1] [$core xMax]] {
+  odb::dbBlockage_create $block $x0 [$core yMin] $x1 $strip_top
+  odb::dbBlockage_create $block $x0 [um [expr {$port_y + $port_height}]] $x1 [$core yMax]
+}
+puts "strip: $strip_rows rows, [ord::dbu_to_microns [$core yMin]] to [ord::dbu_to_microns $strip_top] um"
+
 # root port i under and over u_port{i}, the walk, invalidation and register ports north of the
 # column, the core clock and reset south of it, scan on the west and east edges
 proc pin_region {side x0 x1} {
@@ -124,20 +154,34 @@ set column_centre [expr {($column_x0 + $column_x1) / 2}]
 set_io_pin_constraint -pin_names [get_ports {core_clk core_rst_n}] \
   -region [pin_region bottom [expr {$column_centre - 2}] [expr {$column_centre + 2}]]
 
-set west_scan [get_ports scan_en]
-set east_scan {}
-for {set chain 0} {$chain < 36} {incr chain} {
-  if {$chain >= 16 && $chain < 32} {
-    lappend east_scan [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
-  } else {
-    lappend west_scan [get_ports "scan_in\[$chain\]"] [get_ports "scan_out\[$chain\]"]
+# Scan ports on the west and east edges. A partition chain's input sits beside the partitions' scan
+# inputs at their north end, reached along the north margin: from the band, the wire up the margin or a
+# channel has no row for a repeater (-293 ps at placement). Every other scan port sits at the height of
+# the band, whose strip holds the repeaters of its wire. Chains 0 to 15, 32 and 33 are on the west
+# edge, the rest on the east edge
+set scan_in_y 1e9
+foreach mterm [$port_master getMTerms] {
+  if {[string match {scan_in*} [$mterm getName]]} {
+    set scan_in_y [expr {min($scan_in_y, $port_y + [ord::dbu_to_microns [[$mterm getBBox] yMin]])}]
   }
 }
-set_io_pin_constraint -pin_names $west_scan -region left:*
-set_io_pin_constraint -pin_names $east_scan -region right:*
+set north_region [format %.3f-%.3f [expr {$scan_in_y - 1.0}] [expr {$die_height - 1.0}]]
+set band_region [format %.3f-%.3f 2.0 [expr {$port_y - 1.0}]]
+set scan_ports {left:north {} left:band {} right:north {} right:band {}}
+dict lappend scan_ports left:band [get_ports scan_en]
+for {set chain 0} {$chain < 36} {incr chain} {
+  set side [expr {($chain >= 16 && $chain < 32) || $chain >= 34 ? "right" : "left"}]
+  set input_place [expr {$chain < 32 ? "north" : "band"}]
+  dict lappend scan_ports $side:$input_place [get_ports "scan_in\[$chain\]"]
+  dict lappend scan_ports $side:band [get_ports "scan_out\[$chain\]"]
+}
+dict for {place ports} $scan_ports {
+  lassign [split $place :] side height
+  set_io_pin_constraint -pin_names $ports -region $side:[set ${height}_region]
+}
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
 
 # full scan, every flop but the reset synchronisers', with chains stitched after global placement
 swap_scan_flops
 
-write_db $::env(PROJECT_DIR)/build/pfu_top/floorplan.odb
+write_db $build/floorplan.odb

@@ -1,19 +1,71 @@
-set stage_input $::env(PROJECT_DIR)/build/pfu_top/placed.odb
+set build $::env(PROJECT_DIR)/$::env(TOP_DIR)
+set stage_input $build/cts.odb
+set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/pfu_top/setup.tcl
-set build $::env(PROJECT_DIR)/build/pfu_top
 
 # the platform's 25% reserve on every layer; the top routes M2 to M7, M8 and M9 carry power
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -congestion_report_file $build/groute_congestion.rpt -allow_congestion -verbose
 
-write_db $build/groute.odb
+set reports $build/reports
+file mkdir $reports
+global_route -congestion_iterations 50 -congestion_report_file $reports/groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The partitions' scan inputs sit at their north end, beyond the reach of any row: in run top-8 hold
+# repair put buffers on those wires, which the legaliser moved up to 200 um, and setup at
+# u_port0/scan_in[7] fell to -178 ps. Those wires, from the port through the repeaters that the tree's
+# stage gave them, are left as they are
+foreach partition [instances_of pfu_port] {
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
+    while {$net ne "NULL"} {
+      set_dont_touch [sta::find_net [$net getName]]
+      set next "NULL"
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          set next [[[$driver getInst] findITerm A] getNet]
+        }
+      }
+      set net $next
+    }
+  }
+}
+
+# repair against global-route parasitics, route again from scratch, then a second, small repair on
+# the new routes with an incremental route, as in the partition
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement -max_displacement {60 80}
+optimize_mirroring
+global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_repaired.rpt -verbose
 
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -format full_clock_expanded
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+detailed_placement -max_displacement {60 80}
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
+
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_clock_skew > $reports/groute_skew.rpt
+report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/groute_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
+sta::redirect_file_begin $reports/groute_cells.rpt
+report_cell_usage -verbose
+sta::redirect_file_end
+report_slacks
+report_design_area
+
+write_db $build/groute.odb
 
 # band demand: horizontal guides that cross the vertical line through each partition's centre, below
 # the partitions, on M4 and M6
@@ -83,5 +135,3 @@ foreach inst [$block getInsts] {
 close $outlines
 puts [exec python3 $::env(PROJECT_DIR)/flow/pfu_top/congestion_map.py $build/groute_guides.txt $build/groute_outlines.txt $build/congestion.png]
 
-# layout after placement
-save_image -resolution 0.5 $build/placed.png

@@ -1,4 +1,5 @@
-set stage_input $::env(PROJECT_DIR)/build/pfu_top/floorplan.odb
+set build $::env(PROJECT_DIR)/$::env(TOP_DIR)
+set stage_input $build/floorplan.odb
 source $::env(PROJECT_DIR)/flow/pfu_top/setup.tcl
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -24,13 +25,16 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: their M6 straps join the top's M7 straps
-define_pdn_grid -macro -name partitions -voltage_domains CORE -cells pfu_port -halo {0 0 0 0}
+# partitions: their M6 straps join the top's M7 straps. The top's own M5 and M6 straps stop 0.5 um
+# short of each partition, whose scan pins on its west edge are on M6; run top-9's straps in the west
+# margin reached them and shorted scan_out[1] and [3] of u_port0 to VDD.
+define_pdn_grid -macro -name partitions -voltage_domains CORE -cells pfu_port -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # memories: their M4 supply pins join M5 straps over each macro
 define_pdn_grid -macro -name memories -voltage_domains CORE -cells $macro_masters -halo {1 1 1 1}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+# at 2.16 um the directory-pointer table dropped 2.8% in run top-9, where the top's share is 2%
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
@@ -38,4 +42,4 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $::env(PROJECT_DIR)/build/pfu_top/pdn.odb
+write_db $build/pdn.odb

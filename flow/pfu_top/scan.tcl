@@ -96,24 +96,20 @@ proc scan_units {flops} {
   return $units
 }
 
-# serpentine order over rows of 10 um, then cut into count chains of equal length
+# Each chain takes a strip of the column of equal count, from west to east, and runs up the strip's west
+# half and down its east half, so that it starts and ends at the south end, next to the band that
+# carries its ports
 proc order_units {units count} {
-  set row [um 10]
-  set keyed {}
-  foreach unit $units {
-    lassign $unit x y members
-    set band [expr {$y / $row}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $key $members]
-  }
-  set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+  set by_x [lsort -integer -index 0 $units]
+  set total [llength $by_x]
   set chains {}
-  set total [llength $ordered]
   for {set chain 0} {$chain < $count} {incr chain} {
-    set first [expr {$chain * $total / $count}]
-    set last [expr {($chain + 1) * $total / $count - 1}]
+    set strip [lrange $by_x [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set half [expr {[llength $strip] / 2}]
+    set up [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
     set flops {}
-    foreach entry [lrange $ordered $first $last] {
+    foreach entry [concat $up $down] {
       lappend flops {*}[lindex $entry 2]
     }
     lappend chains $flops

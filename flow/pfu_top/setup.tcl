@@ -1,9 +1,10 @@
-# libraries, design, constraints and wire estimates shared by every stage
-# (the caller sets stage_input to the synthesised netlist or the previous stage's database)
+# libraries, design, constraints and wire estimates for every stage
+# (the caller sets build to its folder and stage_input to the synthesised netlist or the previous
+# stage's database)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-set port_views $::env(PROJECT_DIR)/build/pfu_top/port
+set port_views $build/port
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 
 if {[file extension $stage_input] eq ".v"} {
@@ -45,11 +46,13 @@ if {[file extension $stage_input] eq ".v"} {
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
-read_sdc $::env(PROJECT_DIR)/constraints/pfu_top/func.sdc
-
 # the scan enable is static in functional mode and settles over a 5 ns shift period, where sign-off
 # times it; the flow keeps it free so that shift paths get hold repair, and skips its setup here
-set_false_path -setup -from [get_ports scan_en]
+proc read_constraints {} {
+  read_sdc $::env(PROJECT_DIR)/constraints/pfu_top/func.sdc
+  set_false_path -setup -from [get_ports scan_en]
+}
+read_constraints
 
 # the platform's layer values; clock wires are estimated on M5, not the platform's 51 ohm/um
 source $platform/setRC.tcl
@@ -70,4 +73,14 @@ proc instances_of {master_name} {
     }
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# setup and hold at each corner, worst slack and total negative slack in ps
+proc report_slacks {} {
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      puts [format "%s %s: worst slack %.1f, tns %.1f" $corner [dict get {max setup min hold} $side] \
+        [sta::worst_slack -corner $corner -$side] [sta::total_negative_slack -corner $corner -$side]]
+    }
+  }
 }
