@@ -14,16 +14,15 @@ TOP_OPENROAD = PROJECT_DIR=$(CURDIR) TOP_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscree
 .PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-gds top-clock-report top-early
 
 # Partition views: the routed partition's own (TOP_PORT_VIEWS) once they exist, else written here from
-# its database (TOP_PORT_ODB), with its tree's latency when it has one; source.txt says which. Neither
-# the partition's database nor its LEF is named as an input, since their own rules would then rebuild
-# the partition from here
+# its database (TOP_PORT_ODB), with its tree's latency when it has one; source.txt says which. The
+# database is an input only in the second case, so that routed views never rebuild the partition
 TOP_PORT_VIEWS ?= build/pfu_port/views
 TOP_PORT_ODB ?= build/pfu_port/placed.odb
 TOP_VIEWS = $(TOP_DIR)/port
 TOP_VIEW_NAMES = pfu_port.lef pfu_port_slow.lib pfu_port_typical.lib pfu_port_fast.lib
 TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,$(TOP_VIEW_NAMES))
 TOP_ROUTED_VIEWS = $(wildcard $(addprefix $(TOP_PORT_VIEWS)/,$(filter %.lib,$(TOP_VIEW_NAMES))))
-TOP_VIEW_INPUTS = $(if $(TOP_ROUTED_VIEWS),$(TOP_ROUTED_VIEWS),$(TOP_SCRIPTS)/port_views.tcl constraints/pfu_port/func.sdc)
+TOP_VIEW_INPUTS = $(if $(TOP_ROUTED_VIEWS),$(TOP_ROUTED_VIEWS),$(TOP_SCRIPTS)/port_views.tcl constraints/pfu_port/func.sdc $(TOP_PORT_ODB))
 
 $(TOP_VIEW_FILES) &: $(TOP_VIEW_INPUTS)
 	mkdir -p $(TOP_VIEWS)
