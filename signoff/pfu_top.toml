@@ -52,6 +52,23 @@ lef = "$build/port/pfu_port.lef"
 gds = "$port_build/final.gds"
 lib = { slow = "$build/port/pfu_port_slow.lib", typical = "$build/port/pfu_port_typical.lib", fast = "$build/port/pfu_port_fast.lib" }
 
+# walks read one aligned 8-byte beat each, as the interface manual's AXI4 table fixes
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every walk read is one 8-byte INCR beat at an aligned address: arlen 0, arsize 3, arburst 01"
+
+# inputs that the interface manual marks as ignored
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "inv_data[32]", "inv_data[33]", "inv_data[34]", "inv_data[35]", "inv_data[36]",
+         "inv_data[37]", "inv_data[38]", "inv_data[39]", "inv_data[40]", "inv_data[41]", "inv_data[42]",
+         "inv_data[43]", "inv_data[44]", "inv_data[45]", "inv_data[46]", "inv_data[47]", "inv_data[48]",
+         "inv_data[49]", "inv_data[50]", "inv_data[51]", "inv_data[52]", "inv_data[53]", "inv_data[54]",
+         "inv_data[55]", "inv_data[56]", "inv_data[57]", "inv_data[58]", "inv_data[59]", "inv_data[60]",
+         "inv_data[61]", "inv_data[62]", "inv_data[63]", "reg_addr[0]", "reg_addr[1]"]
+reason = "every read is one beat, so each beat is its last; invalidation bits 63:32 are reserved; registers are 32-bit words"
+
 # register port, the request level into core_clk and the acknowledge and busy levels back
 [[crossing]]
 scheme = "synchroniser"
