@@ -111,10 +111,11 @@ foreach name [lrange [concat $unannotated $partial] 0 19] {
   puts "flat unannotated $name"
 }
 
-# whole design
+# whole design, in seconds: the user unit follows the first Liberty read, which differs between the
+# kit's files, so the reader scales the timer's own unit
 foreach {check side} {setup max hold min} {
-  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
-  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  set worst [sta::worst_slack_cmd $side]
+  set total [sta::total_negative_slack_cmd $side]
   puts "flat design $check $worst $total"
 }
 
@@ -123,7 +124,7 @@ proc worst_through {pins side} {
   set ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
   set worst ""
   foreach end $ends {
-    set slack [sta::time_sta_ui [$end slack]]
+    set slack [$end slack]
     if {$worst eq "" || $slack < [lindex $worst 0]} {
       set start [[[$end path] start_path] pin]
       set worst [list $slack [get_full_name $start] [get_full_name [$end pin]]]

@@ -1,0 +1,191 @@
+Flat timing across the hierarchy
+================================
+
+``make flat-timing`` timed run top-10's final netlist with run port-10's in its four places, each with
+the parasitics that sign-off extracted from its own layout (the top's SPEF first, then the partition's
+with ``-path u_portN``), under the top's functional constraints, one OpenSTA session a corner with
+propagated clocks. No instance was left unlinked and no loaded net without parasitics. The partition's
+SRAMs carry the partition's 10% derate. This is the first flat run, and its table is the "before" table
+for sharing the port budgets out again between the levels: each cell gives the worst setup / hold slack
+in ps of any path through that partition port group in that direction, beside the partition's budget
+(the outside delay that ``signoff/pfu_port.toml`` grants, in ps).
+
+::
+
+   slow: setup WNS -291.1 ps TNS -72676.6 ps, hold WNS 2.2 ps TNS 0.0 ps
+   fast: setup WNS -131.3 ps TNS -455.8 ps, hold WNS -19.5 ps TNS -3268.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ports
+     - direction
+     - budget
+     - u_port0
+     - u_port1
+     - u_port2
+     - u_port3
+   * - slow
+     - ``in_*``
+     - input
+     - 420
+     - +277.5 / +49.7
+     - +279.7 / +47.3
+     - +302.4 / +22.0
+     - +298.6 / +26.3
+   * - slow
+     - ``in_*``
+     - output
+     - 420
+     - +279.1 / +233.6
+     - +277.2 / +235.5
+     - +251.2 / +258.8
+     - +255.9 / +254.6
+   * - slow
+     - ``rst_n``
+     - input
+     - 420
+     - +616.5 / +178.1
+     - +663.2 / +136.9
+     - +663.3 / +131.9
+     - +611.4 / +179.0
+   * - slow
+     - ``out_*``
+     - input
+     - 520
+     - -114.6 / +145.8
+     - -63.8 / +102.2
+     - -46.6 / +81.8
+     - -99.0 / +132.8
+   * - slow
+     - ``out_*``
+     - output
+     - 520
+     - +232.4 / +114.0
+     - +229.7 / +116.5
+     - +204.4 / +139.3
+     - +208.9 / +135.3
+   * - slow
+     - ``miss_*/fill_*/inv_*/cfg_*``
+     - input
+     - 550
+     - +212.3 / +139.2
+     - +347.0 / +63.1
+     - +222.2 / +160.0
+     - +123.3 / +261.8
+   * - slow
+     - ``miss_*/fill_*/inv_*/cfg_*``
+     - output
+     - 550
+     - -194.9 / +339.8
+     - -63.1 / +246.2
+     - -124.1 / +345.4
+     - -195.3 / +384.7
+   * - slow
+     - ``scan_*``
+     - input
+     - 500
+     - -291.1 / +2.2
+     - -145.5 / +243.6
+     - -65.6 / +156.2
+     - -95.5 / +165.8
+   * - slow
+     - ``scan_*``
+     - output
+     - 500
+     - +182.5 / +105.0
+     - +107.1 / +159.9
+     - -23.9 / +262.4
+     - +87.8 / +195.7
+   * - fast
+     - ``in_*``
+     - input
+     - 420
+     - +422.5 / +2.0
+     - +422.8 / +0.8
+     - +440.4 / -19.5
+     - +438.9 / -14.3
+   * - fast
+     - ``in_*``
+     - output
+     - 420
+     - +398.4 / +130.0
+     - +396.7 / +131.7
+     - +376.1 / +150.0
+     - +380.3 / +146.4
+   * - fast
+     - ``rst_n``
+     - input
+     - 420
+     - +802.0 / +61.3
+     - +831.4 / +35.0
+     - +833.1 / +29.3
+     - +799.0 / +60.6
+   * - fast
+     - ``out_*``
+     - input
+     - 520
+     - +140.9 / +70.0
+     - +175.9 / +35.1
+     - +190.1 / +18.6
+     - +137.0 / +71.0
+   * - fast
+     - ``out_*``
+     - output
+     - 520
+     - +346.3 / +55.1
+     - +344.3 / +57.1
+     - +324.0 / +75.1
+     - +328.1 / +71.6
+   * - fast
+     - ``miss_*/fill_*/inv_*/cfg_*``
+     - input
+     - 550
+     - +577.6 / +23.0
+     - +685.5 / -10.6
+     - +593.0 / +33.8
+     - +524.5 / +96.7
+   * - fast
+     - ``miss_*/fill_*/inv_*/cfg_*``
+     - output
+     - 550
+     - +296.9 / +199.3
+     - +407.9 / +138.6
+     - +326.7 / +209.9
+     - +280.0 / +223.8
+   * - fast
+     - ``scan_*``
+     - input
+     - 500
+     - -131.3 / -8.3
+     - -8.7 / +170.3
+     - +71.4 / +92.8
+     - +41.7 / +124.5
+   * - fast
+     - ``scan_*``
+     - output
+     - 500
+     - +314.4 / +48.0
+     - +267.1 / +86.9
+     - +170.7 / +159.5
+     - +248.1 / +112.7
+
+Where the budgets do not hold
+-----------------------------
+
+- ``scan_in`` (u_port0 -291.1 ps at SS, -131.3 ps at FF): the partition chains' input ports stand at
+  the north end and their wires run up to 200 um along the north margin with no repeater, since run
+  top-10 had no rows there. The top's scripts of this landing add a strip of rows along the north margin
+  for the port buffers; that run (top-11) was started and not finished.
+- East-edge outputs (``fill_ready`` to a fill queue, -124.1 to -195.3 ps at SS): the 550 ps that the
+  partition leaves outside is not enough for the band's wires of u_port0, u_port2 and u_port3 to the
+  column, up to 220 um with repeaters in the strip, and the fill queue's own gates.
+- ``out_ready`` inputs (-46.6 to -114.6 ps at SS): the top's 500 ps from the specification and the
+  partition's 520 ps leave 20 ps for the wire from the north edge, and the top's registers stand 16 to
+  43 ps ahead of the partitions' in this run (``make top-clock-report``).
+- Header inputs at FF (u_port2 -19.5 ps, u_port3 -14.3 ps of hold): the partition assumes 0 ps of
+  minimum outside delay, and the top's port-to-pin wire is short.
+
+The figures and the worst path of every cell are in ``build/reports/flat_timing.csv``, which the make
+target writes; they are not committed.
