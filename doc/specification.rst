@@ -255,7 +255,7 @@ core on the site and row grid                       74.628 x 186.57 um
 die, with a 1.08 um margin                          76.788 x 188.73 um
 ==================================================  ==========
 
-Inside the partition the header flows south to north through P0 to P5, about 27 um a stage. The replay-queue macros and the miss slots sit in the south-east corner next to the east-edge pins. The tag macros sit above them and the policy macro above those, against the east edge, with their pins facing the central header spine. The policy macro alone is 46.8 um tall, and the east stack of queue, tag and policy macros is about 82 um of the 186.6 um core height at two ways. The peer windows and the policy stage sit at the north end next to the output register.
+Inside the partition the header flows south to north through P0 to P5, about 27 um a stage. The replay-queue macros stand in one column up from the south-east corner, the lowest two beside the east-edge pins, with the miss slots and the pin buffers in an 8 um strip between them and the east edge. The tag macros sit above them and the policy macro above those, against the east edge, with their pins facing the central header spine. The east stack of queue, tag and policy macros with their 2 um halos is about 154 um of the 186.6 um core height at two ways. The header input pins lie west of the queue column, so that none of them runs under a macro. Two columns of two queue macros, the first arrangement, left one column's pins facing the other's back across a 4 um channel, and global routing overflowed there (``runs/pfu_port_route.rst``). The peer windows and the policy stage sit at the north end next to the output register.
 
 Row and centre column
 ~~~~~~~~~~~~~~~~~~~~~
@@ -340,7 +340,7 @@ Scan is full. Each partition has 8 chains and the top 4 (chains 32 to 34 on ``co
 Power grid
 ----------
 
-The partition grid uses M1 rails and M5 and M6 straps, with the partition's power pins on M6. The top adds M7 straps over the whole die and an M8 and M9 mesh fed from bumps on a pitch of 50 um or less for each rail. The static drop of each rail is at most 3%, divided as 1.0% inside a partition and 2.0% in the top's grid, because the drops of the two levels add. The drop analysis takes each 64x256, 256x64 and 256x128 macro at 4 mW and each smaller macro at 1.5 mW, which is 16 mW of macro power in a partition and 21.5 mW in the top.
+The partition grid uses M1 rails and M5 and M6 straps, with the partition's power pins on M6. Over each macro the M5 straps are five times denser (1.08 um pitch), because a single pair across a 6.08 um queue macro dropped 3% (``runs/pfu_port_final.rst``). The top adds M7 straps over the whole die and an M8 and M9 mesh fed from bumps on a pitch of 50 um or less for each rail. The static drop of each rail is at most 3%, divided as 1.0% inside a partition and 2.0% in the top's grid, because the drops of the two levels add. The drop analysis takes each 64x256, 256x64 and 256x128 macro at 4 mW and each smaller macro at 1.5 mW, which is 16 mW of macro power in a partition and 21.5 mW in the top.
 
 Sizes
 -----
@@ -362,4 +362,4 @@ Reference model
 Status
 ------
 
-The RTL is not frozen. No synthesis or flow run has been made yet, so every size, area and timing figure in this document is derived from the platform's views and the estimates above, and none is a measured result.
+The RTL is frozen at the state of commit e9b1f63, which the first full pass at both levels took to GDS (``runs/pfu_port_final.rst``, ``runs/pfu_top_route.rst``). A later change to it needs a reason from a sign-off report, a review or a failing test, named in its commit. The runs of that pass measured the partition's and the top's cells, areas and slack; the sizes and budgets above are the estimates from which the outlines were fixed, and the records give the measured figures beside them.

@@ -130,6 +130,11 @@ Four-state simulation
 
 ``make xcheck`` (in CI) simulates the top in Icarus with every input idle and known, through both resets together and then each alone, and fails if any control output is X or Z in a checked cycle after reset: every valid and ready, ``reg_ack``, the AXI4 control fields, ``scan_out``, each partition's outputs, about 30 control nets between the top's units, and payloads while their valid is high. Registers without a reset start at X. It runs twice, once on the RTL as Icarus reads it and once on Yosys's elaboration of it, where a select at X gives X instead of taking one branch. Neither found an unknown control output. It covers idle inputs only, and Icarus skips the RTL's concurrent assertions in the first form. ``tests/cases/xcheck_inv_ready_unknown.sv`` forces ``inv_ready`` to X after reset and is seen to fail it.
 
+Scan shift simulation
+---------------------
+
+``make scan-sim-port`` and ``make scan-sim-top`` read a level's final netlist (the top's with the partition's netlist in its four places), trace every chain from its ``scan_out`` back through scan flops, buffers and inverters, and shift a random pattern through all chains at once in Icarus with ``scan_en`` held as ``shift.sdc`` holds it and every other input at X. Each chain must give back its own ``scan_in`` pattern after exactly its traced length and polarity (SDFH flops have only QN, so a chain of odd length inverts), with no wrong or unknown bit. The cell models are written at run time from the kit's Liberty, with a clock-gate model of the project's own. The simulation has no delays, so it says nothing about hold on the shift paths, which sign-off times in the shift mode, and it cannot see two flops swapped within one chain. On the final netlist of run port-10 it passed with 8 chains of 795 and 796 flops, 6,363 in all, and 2,053 bits compared. Three cases in ``tests/cases/`` (two chain links crossed, a scan input left open, two of a partition's chains crossed at the top) are seen to fail it.
+
 Weaknesses
 ----------
 

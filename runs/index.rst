@@ -232,3 +232,26 @@ the standard cells' (taps included), without the macros. The records give the to
      - 0
      - 0 (router and sign-off)
      - 5,027 um2 (sign-off)
+   * - ``pfu_top_route.rst``
+     - top-9
+     - 524f8eb's top scripts before the partition halo in the grid, tie repair at placement, port
+       buffers and the north strip; views of the partition's tree, then of its routed run 9
+     - GDS
+     - -109.2 in the flow
+     - -8,654
+     - -68.1 (SS), -50.4 (FF)
+     - 0
+     - 4 router markers (shorts at ``u_port0``'s scan outputs)
+     - 245,441 cells with fill
+   * - ``pfu_top_route.rst``
+     - top-10
+     - 524f8eb's top scripts with the partition halo and tie repair, before the port buffers, the north
+       strip and the denser macro straps; built against the views of the routed partition of run port-9,
+       signed off against those of port-10
+     - GDS and full sign-off
+     - -54.1 at sign-off
+     - -18,560 at sign-off (1,150 endpoints)
+     - -31.9 at sign-off (FF)
+     - 0
+     - 0 (router and sign-off routing)
+     - 4,069 um2 (sign-off, the top's own cells)

@@ -303,3 +303,115 @@ Not run or not checked
 - No hold repair follows detailed routing, so the second-level entry macros' inputs, which need about
   50 ps of hold, are checked only by the figures above.
 - Shift mode, IR drop and sign-off were not run on these databases.
+
+Run top-10: the tree for the routed partition, and sign-off
+----------------------------------------------------------
+
+Run top-10 took the same netlist from the floorplan again (``make top-gds``, 7 threads) against the
+views of the routed partition of run port-9, with three fixes from run top-9: the top's M5 and M6 straps
+stop 0.5 um short of each partition (``-halo`` of the partitions' grid), which clears the shorts at
+``u_port0``'s scan outputs; tie cells are split at placement (``repair_tie_fanout``), which removes the
+270-load tie net; and the tree stage, reading the routed views' insertion delay (168.0 ps at SS, 98.0 ps
+at FF), needed one delay buffer instead of ten::
+
+   cts: top registers early by slow 18.1 ps, fast 8.3 ps before balancing
+   cts: 1 delay buffers, top registers early by slow -2.3 ps, fast -1.0 ps after balancing
+
+It was built before the north strip, the port buffers and the denser macro straps of these scripts;
+run top-11, with them, was started and stopped at placement for want of time. For sign-off its GDS was
+merged again with run port-10's (``TOP_PORT_GDS``), and port-10's views were copied in, so sign-off
+judged the top against the partition that it signed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (SS)
+     - TNS
+     - hold WNS (FF)
+     - other
+   * - clock tree, after repair
+     - -152.1
+     - -207.8
+     - +3.9
+     - 1,099 hold buffers; the worst is the register port's bounded crossing, which the flow times with
+       the clock latency that sign-off leaves out
+   * - global route
+     - -78.3
+     - -29,706
+     - +1.4
+     - no overflow; band under ``u_port2``: 120 nets on M4, 50 on M6
+   * - detailed route
+     - 
+     - 
+     - 
+     - 0 router violations after 5 passes (9,071, 1,059, 629, 18, 0); 367,490 um, 345,051 vias
+   * - final, flow's figures
+     - -47.9
+     - -18,534
+     - -20.0
+     - 
+   * - final, sign-off
+     - -54.1
+     - -18,560 (1,150 endpoints)
+     - -31.9 (473 endpoints)
+     - 29,990 cells, 4,069 um2 of them; 266 mW with the partitions' and SRAMs' own figures
+
+The clock report on the final database (``make top-clock-report TOP_CLOCK_STAGE=final``) against run
+port-10's views::
+
+   level                        count     min    mean     max   skew
+   trunk, level 1                   1    28.3    28.3    28.3    0.0
+   partition branch, level 2        4   152.1   165.4   178.9   26.8
+   column tree, level 7           406   293.6   311.1   331.0   37.5
+   top registers                 3918   293.8   311.7   335.4   41.6
+   partition clock pins             4   154.0   167.1   180.7   26.7
+
+   partition insertion delay from the views: 173.9 ps at slow, 102.1 ps at fast
+   partition  corner  clock pin  registers  facing     mean      min      max top late
+   u_port0    slow        154.0      327.9     198    312.1    301.5    325.6    -15.8
+   u_port1    slow        157.3      331.2     198    311.6    301.8    323.6    -19.5
+   u_port2    slow        180.7      354.6     198    312.1    301.4    331.4    -42.5
+   u_port3    slow        176.7      350.5     198    311.8    301.7    332.0    -38.7
+
+The top's registers now stand 16 to 43 ps ahead of the partitions' at SS (12 to 34 ps at FF), where run
+top-9's were 126 to 155 ps behind. The east partitions' clock pins arrive 23 to 27 ps after the west
+ones, which the trunk's placement estimate did not show.
+
+``signoff run signoff/pfu_top.toml --record`` on run top-10::
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    6 of 6 items passed
+   FAIL  electrical   6 of 13 items passed
+           fail slew/func/SS: 22 pins over; worst wire7087/A 0.5497 ns (at most 0.32)
+           fail port_buffers: 1448 ports meet logic with no buffer or pad between
+   FAIL  slack        35 of 42 items passed
+           fail setup/func/SS: -0.054087 ns (at least 0), scan_in[0] to u_port0/scan_in[0]; 1150 of 9656 endpoints miss
+           fail hold/func/FF: -0.031853 ns (at least 0), rp2_in_hdr[100] to u_port2/in_hdr[100]; 473 of 9656 endpoints miss
+   PASS  clocks       16 of 16 items passed
+   FAIL  lvs          6 of 7 items passed
+           fail wells: 2000 n-wells reach no tap (fill every row): 276.858,190.638 um, ...
+   PASS  routing      6 of 6 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 2.7634 % (at most 2), 19.3 mV at u_walker.u_pointers.u_macro (233.236, 168.048)
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  levels       0 of 1 items passed
+           fail pfu_port: build/signoff/pfu_port/report.json says FAIL
+   SIGNOFF FAIL pfu_top (not signed off): 24 passed; failed: ir, lvs, slack, electrical, levels
+
+Each failure stands in ``signoff/pending`` with its figure. The timing misses are those of the flat run
+(``flat_timing.rst``): the partition chains' scan inputs along the north margin, and the root-port
+paths whose budgets leave the top 20 ps, which the next budgets must share out again. The port buffers
+and the pointer table's drop have their fixes in the scripts (the north strip, ``buffer_ports``, M5
+straps at 1.08 um), which no finished run has used yet. The n-well finding lies along the vertical centre
+line of ``u_port2``, where the partition has ordinary rows of cells, and the partition's own run passes
+its wells; its cause is not known.
+
+The other project checks on run top-10 with run port-10 in its four places: the scan shift simulation
+passed (``make scan-sim-top``: 36 chains, 29,456 flops, 26,776 bits compared), the SLVT share is 0% at
+both levels (160,890 cells over the chip, ``make slvt``), and the sum of the two levels' static drops is
+3.55% on VDD and 3.49% on VSS against 3% (``make ir-split``, which fails).
+
+.. image:: pfu_top_routed.png
