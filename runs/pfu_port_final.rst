@@ -215,7 +215,11 @@ figures below are the ones that count.
            fail utilisation_pct: 52.02 (at most 52)
    SIGNOFF FAIL pfu_port (not signed off): 25 passed; failed: slack, electrical, goals
 
-The clock slew and the drop at the SRAMs, which failed in run 9, pass. What is left stands in
+The clock slew and the drop at the SRAMs, which failed in run 9, pass. Sign-off gives the partition's
+clock at SS as 281.8 ps of insertion delay to its registers, 74.2 ps of skew among them, 33.9 ps of
+spread among the registers on port paths, and 43.1 ps of clock slew at TT. A second run with the rows of
+``signoff/pending`` in place ended ``SIGNOFF OPEN pfu_port (not signed off): 26 passed; open: slack,
+electrical, goals``, the record check passing against ``runs/signoff.csv``. What is left stands in
 ``signoff/pending``: one setup endpoint 2.4 ps short, seven scan inputs up to 5.2 ps short of hold at FF,
 one scan input at 343 ps of slew, and utilization 0.02% over 52%. The figures that sign-off recorded are
 in ``runs/signoff.csv``: setup -2.4 ps and hold -5.2 ps, 5,027 um2 of cells, 237,790 um of wire and

@@ -4,7 +4,7 @@ Jindabyne-PFU is the PASID redirect and filtering unit for the four PCIe Gen5 x1
 
 ![pfu_port routed, run port-10](runs/pfu_port_routed.png)
 
-The design is not signed off. Both levels have been taken through a first full pass to a routed GDS and a full `signoff run`. The partition (run port-10) passes 25 of sign-off's checks and misses three by small margins; the top (run top-10) passes 24 and misses five, mostly on timing at its ports and across the partition boundary, where the two levels' port budgets are still those of the plan. Every miss stands in `signoff/pending` with its figure. The RTL is frozen.
+The design is not signed off. Both levels have been taken through a first full pass to a routed GDS and a full `signoff run`. The partition's run (port-10) ends `SIGNOFF OPEN`: 26 of sign-off's checks pass, and three miss by small margins; the top (run top-10) passes 24 and misses five, mostly on timing at its ports and across the partition boundary, where the two levels' port budgets are still those of the plan. Every miss stands in `signoff/pending` with its figure. The RTL is frozen.
 
 ## Targets and results
 
@@ -32,8 +32,8 @@ Slack is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10
 | flat timing across both levels | port budgets hold | setup -291.1 ps at SS, hold -19.5 ps at FF (`runs/flat_timing.rst`) | `make flat-timing` on port-10 and top-10 | this landing |
 | scan shift through every chain | every bit right | 8 chains of the partition, 36 of the top | `make scan-sim-port`, `make scan-sim-top` on port-10 and top-10 | 57adcff |
 | clock skew at the top's registers | | 41.6 ps at SS; partitions' registers 16 to 43 ps after the top's facing ones | `make top-clock-report` on top-10 | 57adcff |
-| mutants caught, all modules (top's draw) | 26 of 30 | 29 | `signoff --only mutants` on the top | 5b54914 |
-| mutants caught, control logic (top's draw) | 14 of 20 | 17 | `signoff --only mutants` on the top | 5b54914 |
+| mutants caught, all modules (top's draw) | 26 of 30 | 29 | `signoff --only mutants` on the top, in CI | 8cb90ee |
+| mutants caught, control logic (top's draw) | 14 of 20 | 17 | `signoff --only mutants` on the top, in CI | 8cb90ee |
 | mutants caught, all modules (partition's draw) | 26 of 30 | 27 | sign-off on port-10 | 5cb411e |
 | mutants caught, control logic (partition's draw) | 14 of 20 | 20 | sign-off on port-10 | 5cb411e |
 | line and branch coverage | 90% each | 99.65% and 99.57% | `signoff --only coverage` on the top | 381be9e |
@@ -57,7 +57,7 @@ The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), 
 make ci
 ```
 
-This is what `.ci/run` calls. It runs the reference model's self-test; `signoff run --only lock,design,bench,coverage,mutants` on `pfu_top` and `--only lock,design,bench,coverage` on `pfu_port`; the four-state simulation in Icarus (`make xcheck`); the partition flow through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan check on the placed partition; and `signoff run --early` on the placed partition and on the top's synthesized netlist. On a clean clone of 8cb90ee it took 30 minutes on 15 cores, most of it in the top's synthesis and the mutants.
+This is what `.ci/run` calls. It runs the reference model's self-test; `signoff run --only lock,design,bench,coverage,mutants` on `pfu_top` and `--only lock,design,bench,coverage` on `pfu_port`; the four-state simulation in Icarus (`make xcheck`); the partition flow through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan check on the placed partition; and `signoff run --early` on the placed partition and on the top's synthesized netlist. On a clean clone of 00cd3a6 it took 24 minutes on 15 cores, with an empty HOME and a bare environment, most of it in the top's synthesis and the mutants.
 
 `make signoff` rebuilds both levels from the committed files to GDS and views, runs the full `signoff run` on each, then the scan shift simulation at both levels, the four-state simulation, the SLVT share, the sum of the two levels' IR drops, flat timing across the hierarchy and the clock report. It runs outside CI and takes about four hours on 15 cores. What sign-off does not pass stands in `signoff/pending` with its figure and reason; no row there starts with `tool:`, as no check of the command itself was found wrong.
 
