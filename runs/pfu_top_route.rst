@@ -401,7 +401,9 @@ ones, which the trunk's placement estimate did not show.
            fail pfu_port: build/signoff/pfu_port/report.json says FAIL
    SIGNOFF FAIL pfu_top (not signed off): 24 passed; failed: ir, lvs, slack, electrical, levels
 
-Each failure stands in ``signoff/pending`` with its figure. The timing misses are those of the flat run
+Each failure stands in ``signoff/pending`` with its figure. A second run with those rows in place ended
+``SIGNOFF OPEN pfu_top (not signed off): 25 passed; open: ir, lvs, slack, electrical, levels``, the
+record check passing against ``runs/signoff.csv``. The timing misses are those of the flat run
 (``flat_timing.rst``): the partition chains' scan inputs along the north margin, and the root-port
 paths whose budgets leave the top 20 ps, which the next budgets must share out again. The port buffers
 and the pointer table's drop have their fixes in the scripts (the north strip, ``buffer_ports``, M5

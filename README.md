@@ -4,7 +4,7 @@ Jindabyne-PFU is the PASID redirect and filtering unit for the four PCIe Gen5 x1
 
 ![pfu_port routed, run port-10](runs/pfu_port_routed.png)
 
-The design is not signed off. Both levels have been taken through a first full pass to a routed GDS and a full `signoff run`. The partition's run (port-10) ends `SIGNOFF OPEN`: 26 of sign-off's checks pass, and three miss by small margins; the top (run top-10) passes 24 and misses five, mostly on timing at its ports and across the partition boundary, where the two levels' port budgets are still those of the plan. Every miss stands in `signoff/pending` with its figure. The RTL is frozen.
+The design is not signed off. Both levels have been taken through a first full pass to a routed GDS and a full `signoff run`. The partition's run (port-10) ends `SIGNOFF OPEN`: 26 of sign-off's checks pass, and three miss by small margins; the top's run (top-10) also ends `SIGNOFF OPEN`: 25 checks pass and five miss, mostly on timing at its ports and across the partition boundary, where the two levels' port budgets are still those of the plan. Every miss stands in `signoff/pending` with its figure. The RTL is frozen.
 
 ## Targets and results
 
