@@ -31,3 +31,9 @@ top_supply_layer = "M6"
 # macro power for the drop analysis
 [power]
 macro_mw = { fakeram7_64x256 = 4.0, fakeram7_64x28 = 1.5, fakeregfile_32x46 = 1.5 }
+
+# outline at RTL freeze: the frozen design's cells, taps and macros at the specification's 52%
+# utilization with 1.08 um core margins give 14,500 um2; the rest covers closure buffers
+[[goal]]
+figure = "die_area_um2"
+max = 14700

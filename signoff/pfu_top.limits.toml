@@ -121,3 +121,9 @@ min = 3990
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# outline at RTL freeze: four partitions at their outline, the 70 um centre column, 10 um channels,
+# the 22 um south band and a 5 um north margin
+[[goal]]
+figure = "die_area_um2"
+max = 90000
