@@ -139,6 +139,23 @@ The partition sends one miss request for each slot it allocates, and the top ans
 
 An invalidation transfer completes the invalidation inside the partition. PASID invalidation clears the key (function, PASID), function invalidation every key of the function, and global invalidation every key. After the transfer no header leaves the north port with a policy entry that the invalidation cleared, and a header that the invalidation's key covers, accepted after the transfer, is looked up again. Kind 11 completes with no effect.
 
+East-edge timing. ``fill_ready`` is a register of the partition. It is low in the cycle after every fill transfer, and once it is high again it stays high until the next transfer. The wire from the outermost partition to the top takes most of a cycle, so the top takes ``fill_ready``, ``inv_ready`` and ``miss_valid`` into registers where they arrive. The top offers a fill in a cycle only when ``fill_ready`` was high in the cycle before and no fill was offered in that cycle, and every fill that it offers is therefore transferred in the cycle in which it is offered. The cycles that follow each transfer:
+
+============================  ====================================================================
+transfer in cycle c           cycles that follow
+============================  ====================================================================
+fill                          ``fill_ready`` is low in c+1. The next fill to the partition is
+                              offered in c+3 at the earliest, so a partition receives at most one
+                              fill every three cycles.
+invalidation (``inv_ready``)  The top lowers ``inv_valid`` in c+1 and offers the next fill to the
+                              partition in c+3 at the earliest.
+miss request                  ``miss_ready`` is low in c+1. It is high again in c+2 when the miss
+                              arbiter passes the request to the second-level cache in c+1, and
+                              later when the request waits for its turn.
+============================  ====================================================================
+
+A fill that the second-level cache or a walk delivers in cycle c, with no earlier fill or invalidation queued for the partition, is offered in c+2 when ``fill_ready`` was high in c+1.
+
 The configuration channel carries one access at a time. The top raises ``cfg_req`` for one cycle and waits for the ``cfg_ack`` pulse, which comes two to eight cycles later, before the next access. A read of an unmapped or write-only address returns 0, and a write to it is ignored.
 
 Partition registers, by word address:
@@ -216,7 +233,7 @@ PASID and function invalidations apply to one port, global ones to all four. The
 
 1. Every walk whose key the invalidation covers is marked. A marked walk's fill is delivered with ``fill_install`` low and is installed in neither cache.
 2. The second-level cache is cleared of the covered keys. A PASID invalidation takes a read and a write of the tag macro, a function invalidation a sweep of 256 sets at two tag cycles a set, and a global one a single cycle. No new miss is taken into the second-level cache during this step.
-3. The invalidation is sent to the partition or partitions behind every fill queued for them earlier, and the top waits for each to complete it.
+3. The invalidation is sent to the partition or partitions behind every fill queued for them earlier, and the top waits for each to complete it. ``inv_ready`` rises two cycles after the ``inv_ready`` of the last partition to complete.
 
 Walks. The top reads memory only for walks, one 8-byte beat a read, with ``axi_arid`` the walk number (0 to 7) and at most eight reads outstanding. Responses may return in any order. A beat whose ID has no walk waiting for it is taken and dropped. The memory side of the AXI4 interface is reset by ``core_rst_n`` as well, so it drops reads outstanding at a core reset.
 

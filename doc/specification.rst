@@ -131,6 +131,11 @@ Invalidations and fills are applied in the order the partition accepts them. An 
 
 The partition asserts ``inv_ready`` once the invalidation has acted at P2 and every header ahead of it in the pipeline that does not park has left the north port. Parked headers are covered by their slot discarding its fill, or by their new lookup on replay, so the partition never waits for a parked header. Waiting for one would deadlock, because a parked read can wait for a fill that the top queues behind the invalidation, and the top never offers a fill and an invalidation in the same cycle.
 
+North port
+~~~~~~~~~~
+
+P5 is the north port's output register with a six-entry buffer behind it. The output register takes the oldest header, from the buffer first, else the one from P4, and it loads whenever it is empty or ``out_ready`` is high. A header from P4 that finds it holding goes into the buffer, and the credits at P1 keep the buffer from overflowing. ``out_ready`` comes from the mesh stop late in the cycle, after the north budget below. The next output valid bit, buffer head, tail and count and the six buffer write enables are therefore computed from registers for both values of ``out_ready``, and ``out_ready`` only selects between them at the flops and at the buffer's clock-gate enables. The two next states are kept as separate nets through synthesis, so that resource sharing cannot move the select back in front of the count's adders and the pointer increments. The output register's own enable is ``out_ready`` or an empty output register.
+
 Configuration channel
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -163,6 +168,18 @@ register port          four-phase request and acknowledge on ``mgmt_clk``, cross
 
 A miss that hits the second-level cache is filled from it. A miss whose key has a walk under way waits for that walk, and otherwise a walk starts when one of the eight is free. Second-level installs and clears are a read and a write of the tag macro, which has no write mask. A faulted walk is installed in neither cache. The walker drops any R beat whose ID has no walk waiting for it.
 
+East edge
+~~~~~~~~~
+
+The east-edge outputs of ``u_port3`` reach the centre column over about 220 um of wire. In the flat timing of runs port-10 and top-10 (``runs/flat_timing.rst``) that wire took about 210 ps with its repeaters at SS, after about 300 ps from the partition's clock to its pin, and the fill queue's own gates after it made ``fill_ready`` miss. The top therefore puts no logic of its own between these outputs and a register:
+
+- ``fill_ready`` and ``inv_ready`` go straight into a register of the fill queue.
+- ``miss_valid`` reaches only the two flops of its partition's entry in the miss arbiter, through one multiplexer. The entry's slot and key load whenever ``miss_ready`` is high, because the entry is always empty then, and ``miss_ready`` keeps its function and timing.
+
+The fill queue offers a fill only in a cycle after one in which ``fill_ready`` was high and no fill was offered. The partition's ``fill_ready`` is then high. Its next value is low only after a transfer or while its capture register holds a fill, and a high ``fill_ready`` shows that neither took place in the cycle before it. Every offered fill is therefore transferred, and the fill queue's pointers, counts and output register are updated from registers alone. The output register loads only when it is empty, so no fill is offered in the cycle after another. A partition then receives at most one fill every three cycles, and its P1 selector gives fills at most two of every three cycles, a fill's own slot and the empty slot behind it. Misses are rare in traffic, and neither the throughput of one header a cycle nor the hit latency of 6 cycles involves a fill, so neither figure depends on the fill rate.
+
+The fill queue lowers ``inv_valid`` in the cycle after the partition's ``inv_ready``, as the registered copy shows it, so the partition sees the handshake that the interface manual gives. The invalidation completes in the fill queue one cycle after it completes in the partition.
+
 Invalidation
 ~~~~~~~~~~~~
 
@@ -172,7 +189,7 @@ The top takes one invalidation at a time. It completes each step before it start
 2. It clears the covered keys from the second-level cache while the miss arbiter grants no new miss into it. A PASID invalidation takes a read and a write of the tag macro, a function invalidation a sweep of the 256 sets at two tag cycles a set (512 cycles), and a global one a single cycle in the valid flops.
 3. It sends the invalidation to the partition, or to all four for a global one, queued behind every earlier fill for that partition, and waits for each ``inv_ready``.
 
-The top asserts ``inv_ready`` only when every part has completed. A walk that started before step 1 cannot install a stale entry after the sweep, and a miss granted after step 2 finds the second-level cache already cleared.
+The top asserts ``inv_ready`` only when every part has completed, two cycles after the ``inv_ready`` of the last partition to complete. A walk that started before step 1 cannot install a stale entry after the sweep, and a miss granted after step 2 finds the second-level cache already cleared.
 
 Register port
 ~~~~~~~~~~~~~
@@ -330,7 +347,7 @@ east, maximum      550 ps outside, each direction  the ``u_port3`` band wire of 
 east, minimum      0 ps                            the ``u_port1`` wire, which abuts the column
 =================  ==============================  ============================================
 
-With 550 ps outside, an east-edge path has about 420 ps inside the partition, so every east-edge input is captured in a port register and every east-edge output is driven from one. The partition budgets are rebudgeted once from the first flat run with extracted parasitics of both levels.
+With 550 ps outside, an east-edge path has about 420 ps inside the partition, so every east-edge input is captured in a port register and every east-edge output is driven from one. In the top, the east-edge outputs of a partition meet at most one gate before a register (see East edge). The partition budgets are rebudgeted once from the first flat run with extracted parasitics of both levels.
 
 Scan
 ----

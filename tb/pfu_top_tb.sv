@@ -1142,8 +1142,15 @@ module pfu_top_tb;
     end
   endtask
 
+  // a key that no header has carried yet, so that neither cache can hold it; the draw repeats only
+  // when the PASID comes up again, so the random sequence stays that of a plain draw otherwise
   function automatic logic [29:0] new_key(int port, int function_number);
-    return key_of(port, 8'(function_number), 20'($urandom));
+    logic [29:0] key;
+    /* verilator unroll_disable */
+    do begin
+      key = key_of(port, 8'(function_number), 20'($urandom));
+    end while (allowed.exists(key));
+    return key;
   endfunction
 
   // the set hashes of the second-level cache and of the context cache, copied from the RTL, which keeps

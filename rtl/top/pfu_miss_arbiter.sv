@@ -26,10 +26,7 @@ module pfu_miss_arbiter (
   logic [1:0]  last_grant;
   logic [1:0]  grant;
   logic        grant_found;
-  logic [3:0]  accept;
   logic [3:0]  granted;
-
-  assign accept = miss_valid & miss_ready;
 
   // round robin, starting after the last grant
   always_comb begin
@@ -50,14 +47,18 @@ module pfu_miss_arbiter (
   assign lookup_pasid = held_pasid[grant];
   assign granted = (lookup_valid && lookup_ready) ? 4'b0001 << grant : 4'd0;
 
+  // an entry is always empty while its miss_ready is high, so it loads on miss_ready alone, and
+  // miss_valid, which comes from the far end of the band, reaches only the two flops of its port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 4'd0;
       miss_ready <= 4'd0;
       last_grant <= 2'd3;
     end else begin
-      held <= (held & ~granted) | accept;
-      miss_ready <= ~((held & ~granted) | accept);
+      for (int port = 0; port < 4; port++) begin
+        held[port] <= miss_ready[port] ? miss_valid[port] : held[port] && !granted[port];
+        miss_ready[port] <= miss_ready[port] ? !miss_valid[port] : !(held[port] && !granted[port]);
+      end
       if (lookup_valid && lookup_ready) begin
         last_grant <= grant;
       end
@@ -66,12 +67,23 @@ module pfu_miss_arbiter (
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
-      if (accept[port]) begin
+      if (miss_ready[port]) begin
         held_slot[port] <= miss_slot[3 * port +: 3];
         held_function[port] <= miss_function[8 * port +: 8];
         held_pasid[port] <= miss_pasid[20 * port +: 20];
       end
     end
   end
+
+  // the checks start once a reset has acted, because every register is arbitrary before it
+  bit reset_done = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_done <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) (miss_ready & held) == 4'd0);
 
 endmodule

@@ -578,11 +578,28 @@ module pfu_top (
     end
   end
 
+  // fills offered in the previous cycle, for the checks below
+  logic [3:0] fill_offered;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      fill_offered <= 4'd0;
+    end else begin
+      fill_offered <= fill_valid;
+    end
+  end
+
   // one fill for each miss, and never a fill and an invalidation to one partition in one cycle
   for (genvar port = 0; port < 4; port++) begin : g_checks
     assert property (@(posedge core_clk) disable iff (!rst_n || !reset_done) !(miss_valid[port] && miss_ready[port]) || !slot_waiting[8 * port + 32'(miss_slot[3 * port +: 3])]);
     assert property (@(posedge core_clk) disable iff (!rst_n || !reset_done) !(fill_valid[port] && fill_ready[port]) || slot_waiting[8 * port + 32'(fill_slot[port])]);
     assert property (@(posedge core_clk) disable iff (!rst_n || !reset_done) !(fill_valid[port] && port_inv_valid[port]));
+
+    // east-edge rules of the registered ready: a fill only while the partition is ready and never
+    // in two cycles running, and a completion only of an offered invalidation
+    assert property (@(posedge core_clk) disable iff (!rst_n || !reset_done) !fill_valid[port] || fill_ready[port]);
+    assert property (@(posedge core_clk) disable iff (!rst_n || !reset_done) !(fill_valid[port] && fill_offered[port]));
+    assert property (@(posedge core_clk) disable iff (!rst_n || !reset_done) !port_inv_ready[port] || port_inv_valid[port]);
   end
 
 endmodule
