@@ -19,7 +19,8 @@ TOP_OPENROAD = PROJECT_DIR=$(CURDIR) TOP_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscree
 TOP_PORT_VIEWS ?= build/pfu_port/views
 TOP_PORT_ODB ?= build/pfu_port/placed.odb
 TOP_VIEWS = $(TOP_DIR)/port
-TOP_VIEW_NAMES = pfu_port.lef pfu_port_slow.lib pfu_port_typical.lib pfu_port_fast.lib
+TOP_VIEW_NAMES = pfu_port.lef pfu_port_slow.lib pfu_port_typical.lib pfu_port_fast.lib \
+  pfu_port_slow.latency pfu_port_typical.latency pfu_port_fast.latency
 TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,$(TOP_VIEW_NAMES))
 TOP_ROUTED_VIEWS = $(wildcard $(addprefix $(TOP_PORT_VIEWS)/,$(filter %.lib,$(TOP_VIEW_NAMES))))
 TOP_VIEW_INPUTS = $(if $(TOP_ROUTED_VIEWS),$(TOP_ROUTED_VIEWS),$(TOP_SCRIPTS)/port_views.tcl constraints/pfu_port/func.sdc $(TOP_PORT_ODB))

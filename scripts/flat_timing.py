@@ -121,6 +121,7 @@ def prepare(corner, args, groups, flow_home):
         "FLAT_INSTANCES": " ".join(INSTANCES),
         "FLAT_GROUPS": " ".join(f"{{{group['label']}}} {{{' '.join(group['patterns'])}}}" for group in groups),
         "FLAT_PARTITION_MACROS": " ".join(port_macros),
+        "FLAT_PATHS": str(args.reports / f"flat_paths_{corner}.txt"),
     })
     return environment
 

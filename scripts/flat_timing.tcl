@@ -133,6 +133,20 @@ proc worst_through {pins side} {
   return $worst
 }
 
+# the worst path of each cell in full, and every pin of the cell below zero, for the budget split
+set paths [open $::env(FLAT_PATHS) w]
+
+proc failing_pins {pins side} {
+  set failing {}
+  foreach pin $pins {
+    set worst [worst_through [list $pin] $side]
+    if {$worst ne "" && [lindex $worst 0] < 0} {
+      lappend failing [list [get_full_name $pin] [lindex $worst 0]]
+    }
+  }
+  return [lsort -real -index 1 $failing]
+}
+
 foreach instance $::env(FLAT_INSTANCES) {
   foreach {group patterns} $::env(FLAT_GROUPS) {
     foreach direction {input output} {
@@ -149,11 +163,21 @@ foreach instance $::env(FLAT_INSTANCES) {
         set worst [worst_through $pins $side]
         if {$worst eq ""} {
           puts "flat port $instance $group $direction [llength $pins] $check none"
-        } else {
-          puts "flat port $instance $group $direction [llength $pins] $check [join $worst { }]"
+          continue
         }
+        puts "flat port $instance $group $direction [llength $pins] $check [join $worst { }]"
+        set failing {}
+        if {[lindex $worst 0] < 0} {
+          set failing [failing_pins $pins $side]
+        }
+        puts $paths "== $instance $group $direction $check: [llength $failing] of [llength $pins] pins below zero"
+        foreach entry $failing {
+          puts $paths [format "   %-40s %8.1f ps" [lindex $entry 0] [expr {[lindex $entry 1] * 1e12}]]
+        }
+        puts $paths [sta::redirect_string_begin][report_checks -path_delay $side -through [lindex $worst 1] -to [lindex $worst 2] -format full_clock_expanded -fields {fanout cap slew} -digits 1][sta::redirect_string_end]
       }
     }
   }
 }
+close $paths
 puts "flat done"

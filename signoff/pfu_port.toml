@@ -18,11 +18,12 @@ sdc = ["constraints/pfu_port/func.sdc"]
 name = "shift"
 sdc = ["constraints/pfu_port/shift.sdc"]
 
-# south edge: headers from the root port, 400 ps at the top and 20 ps of top wire; in_ready takes the same
+# south edge: headers from the root port, 400 ps at the top and 20 ps of top wire; in_ready takes the same.
+# Every input's minimum leaves 20 ps for the top's clock at FF after its trunk is balanced
 [[timing.port]]
 name = ["in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [-0.020, 0.420]
 output_ns = [0.0, 0.420]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -31,15 +32,16 @@ load_ff = 10
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [-0.020, 0.420]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# north edge: headers to the mesh stop; out_ready takes the same
+# north edge: headers to the mesh stop, 500 ps at the top and 20 ps of top wire; out_ready also
+# crosses the north margin behind the top's port buffer
 [[timing.port]]
 name = ["out_*"]
 modes = ["func"]
-input_ns = [0.0, 0.520]
+input_ns = [-0.020, 0.560]
 output_ns = [0.0, 0.520]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -48,7 +50,7 @@ load_ff = 10
 [[timing.port]]
 name = ["miss_*", "fill_*", "inv_*", "cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.550]
+input_ns = [-0.020, 0.550]
 output_ns = [0.0, 0.550]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -57,7 +59,7 @@ load_ff = 10
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [-0.020, 0.500]
 output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10

@@ -32,27 +32,31 @@ if {![info exists ::env(PORT_TIMING_VIEWS)]} {
 }
 set_load 10 [all_outputs]
 
-# budgets outside the partition count from the mean clock arrival at the registers
+# budgets outside the partition count from the mean clock arrival at the registers. Every input's
+# minimum is -20 ps: after the top's trunk is balanced at both corners, a partition's registers can still
+# stand up to 20 ps after the top's at FF, and the partition repairs that much hold itself
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
+set early_input -20
 
 # south edge: headers from the root port; 400 ps at the top and 20 ps of top wire
 set south_in [get_ports {in_valid in_hdr}]
 set south_out [get_ports {in_ready}]
 set_input_delay {*}$outside -max 420 $south_in
-set_input_delay {*}$outside -min 0 $south_in
+set_input_delay {*}$outside -min $early_input $south_in
 set_output_delay {*}$outside -max 420 $south_out
 set_output_delay {*}$outside -min 0 $south_out
 
 # reset from the top's pipelined reset tree, at the south centre with the clock
 set_input_delay {*}$outside -max 420 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $early_input [get_ports rst_n]
 
-# north edge: headers to the mesh stop
+# north edge: headers to the mesh stop, 500 ps at the top. out_ready also crosses the north margin
+# behind the top's port buffer, 60 ps at SS in the flat run
 set north_in [get_ports {out_ready}]
 set north_out [get_ports {out_valid out_hdr}]
-set_input_delay {*}$outside -max 520 $north_in
-set_input_delay {*}$outside -min 0 $north_in
+set_input_delay {*}$outside -max 560 $north_in
+set_input_delay {*}$outside -min $early_input $north_in
 set_output_delay {*}$outside -max 520 $north_out
 set_output_delay {*}$outside -min 0 $north_out
 
@@ -61,7 +65,7 @@ set_output_delay {*}$outside -min 0 $north_out
 set east_in [get_ports {miss_ready fill_valid fill_slot fill_entry fill_fault fill_install inv_valid inv_kind inv_function inv_pasid cfg_req cfg_write cfg_addr cfg_wdata}]
 set east_out [get_ports {miss_valid miss_slot miss_function miss_pasid fill_ready inv_ready cfg_ack cfg_rdata}]
 set_input_delay {*}$outside -max 550 $east_in
-set_input_delay {*}$outside -min 0 $east_in
+set_input_delay {*}$outside -min $early_input $east_in
 set_output_delay {*}$outside -max 550 $east_out
 set_output_delay {*}$outside -min 0 $east_out
 
@@ -69,6 +73,11 @@ set_output_delay {*}$outside -min 0 $east_out
 set scan_ports_in [get_ports {scan_en scan_in}]
 set scan_ports_out [get_ports {scan_out}]
 set_input_delay {*}$outside -max 500 $scan_ports_in
-set_input_delay {*}$outside -min 0 $scan_ports_in
+set_input_delay {*}$outside -min $early_input $scan_ports_in
 set_output_delay {*}$outside -max 500 $scan_ports_out
 set_output_delay {*}$outside -min 0 $scan_ports_out
+
+# The scan inputs reach only SI pins of scan flops whose SE follows scan_en (make scan-reach-port), and
+# SI is deselected unless the chains shift, which the shift mode times at 200 MHz. Their setup at the
+# core clock is therefore not a real path; hold stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -84,6 +84,12 @@ set_input_delay {*}$mgmt -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$mgmt -max 500 [get_ports {scan_out[35]}]
 set_output_delay {*}$mgmt -min 0 [get_ports {scan_out[35]}]
 
+# The scan inputs reach only SI pins of scan flops, here and inside each partition, whose SE follows
+# scan_en (make scan-reach-top and scan-reach-port), and SI is deselected unless the chains shift,
+# which the shift mode times at 200 MHz. Their setup in this mode is therefore not a real path; hold
+# stays checked.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # resets: asserted asynchronously and released through the reset synchronisers, so the raw input has no
 # clock; it is held to one core period so that the release reaches both synchronisers within a cycle
 set resets [get_ports {core_rst_n mgmt_rst_n}]

@@ -42,7 +42,7 @@ check_supplies $block
 # the database keeps the router's wires as they are; extraction comes after it is written
 write_db $::env(PORT_BUILD)/droute.odb
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_routed $reports/droute.spef
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/droute_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/droute_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/droute_electrical.rpt

@@ -1,5 +1,8 @@
 set stage_input $::env(PORT_BUILD)/droute.odb
 set ::clock_tree_built 1
+
+# sign-off checks hold at TT too, so the repair sees all three corners
+set corners {slow SS typical TT fast FF}
 source $::env(PORT_FLOW)/setup.tcl
 
 set reports $::env(PORT_BUILD)/reports
@@ -11,7 +14,7 @@ set_global_routing_layer_adjustment M4-M6 0.15
 # timing on the routed wires. The port budgets count from the registers' mean clock arrival, which
 # the SDC computes when it is read, so it is read again once the wires are extracted; from the
 # estimate, the out_ready paths read 50 ps better than sign-off found them.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_routed $reports/eco_before.spef
 read_constraints $sdc_file
 puts "eco: before repair"
 report_worst_slack -max -digits 1
@@ -26,13 +29,15 @@ foreach inst [$block getInsts] {
 }
 
 # Repair with the routed parasitics: slew on the longer routed wires, with a margin because sign-off's
-# extraction found 20 pins over Liberty's 320 ps that this one placed under it, then setup and hold.
-# The margins cover sign-off's own extraction and clock drivers, which read the SRAM inputs up to 14 ps
-# worse for hold than this session. Repaired after an incremental global route had started, the timer
-# worked from the router's estimates and left the worst SRAM input 20 ps short.
+# extraction found 20 pins over Liberty's 320 ps that an earlier form of this stage placed under it,
+# then setup and hold. With each corner's parasitics read back from the SPEF, this session read run
+# port-10's final database as sign-off did for hold (-5.2 ps) and 1.7 ps worse for setup. The 5 ps
+# margins cover the block being routed again after the repair. Repaired after an incremental global
+# route had started, the timer worked from the router's estimates and left the worst SRAM input 20 ps
+# short.
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
 puts "eco: after repair, before routing"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -86,7 +91,7 @@ global_connect
 check_supplies $block
 write_db $::env(PORT_BUILD)/eco.odb
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_routed $reports/eco_after.spef
 read_constraints $sdc_file
 puts "eco: after routing"
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/eco_setup.rpt

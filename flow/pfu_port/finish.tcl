@@ -25,9 +25,8 @@ write_db $::env(PORT_BUILD)/final.odb
 write_def $::env(PORT_BUILD)/final.def
 write_verilog -remove_cells $fillers $::env(PORT_BUILD)/final.v
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 # the platform has one set of extraction rules, so one SPEF serves both corners
-write_spef $::env(PORT_BUILD)/final.spef
+extract_routed $::env(PORT_BUILD)/final.spef
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/final_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

@@ -58,3 +58,14 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 check_constraints $block
+
+# With both corners loaded, extract_parasitics left wires out of one corner's timing, and the flow read
+# hold up to 15 ps worse than sign-off, which times one corner a session. The extraction is written out
+# and read back for each corner, as sign-off's parasitics are.
+proc extract_routed {spef} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+  foreach corner [dict keys $::corners] {
+    read_spef -corner $corner $spef
+  }
+}

@@ -6,11 +6,16 @@ set corners [list $view_corner [dict get {slow SS typical TT fast FF} $view_corn
 set ::env(PORT_TIMING_VIEWS) 1
 source $::env(PORT_FLOW)/setup.tcl
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-
 set views $::env(PORT_BUILD)/views
 file mkdir $views
+extract_routed $views/$view_corner.spef
 write_timing_model -library_name pfu_port_$view_corner $views/pfu_port_$view_corner.lib
+
+# the registers' mean clock arrival from the pin, which the top's trunk balances against; the view's
+# clock tree paths give only the earliest and latest sink
+set latency [open $views/pfu_port_$view_corner.latency w]
+puts $latency [format %.1f [mean_clock_arrival core_clk]]
+close $latency
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/pfu_port.lef
 }

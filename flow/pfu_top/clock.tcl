@@ -1,25 +1,5 @@
 # clock arrivals of the trunk, the partitions and the top's registers that face them
 
-# the partition's own insertion delay: the midpoint of the clock tree paths in its slow view
-proc view_latency {lib_file} {
-  set file [open $lib_file]
-  set text [read $file]
-  close $file
-  set start [string first {pin("core_clk")} $text]
-  if {$start < 0} {
-    error "clock: no core_clk pin in $lib_file"
-  }
-  set times {}
-  foreach side {min max} {
-    if {![regexp "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[-0-9.\]+)\"\\)" \
-        [string range $text $start end] -> value]} {
-      error "clock: no ${side}_clock_tree_path on core_clk in $lib_file"
-    }
-    dict set times $side $value
-  }
-  return [list [dict get $times min] [dict get $times max] [expr {([dict get $times min] + [dict get $times max]) / 2.0}]]
-}
-
 proc is_register {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
@@ -124,11 +104,17 @@ proc balance_offsets {latencies} {
   return $offsets
 }
 
-# the view's insertion delay at each corner
+# the partition's mean register arrival from its clock pin at each corner, written with its views
 proc view_latencies {views} {
   set latencies {}
   foreach corner {slow fast} {
-    dict set latencies $corner [lindex [view_latency $views/pfu_port_$corner.lib] 2]
+    set file [open $views/pfu_port_$corner.latency]
+    set value [string trim [read $file]]
+    close $file
+    if {![string is double -strict $value] || $value <= 0} {
+      error "clock: no insertion delay in $views/pfu_port_$corner.latency"
+    }
+    dict set latencies $corner $value
   }
   return $latencies
 }

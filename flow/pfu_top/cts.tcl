@@ -144,11 +144,11 @@ foreach iterm $sram_clock_pins {
 
 detailed_placement -max_displacement {60 80}
 
-# Balance: the partitions' registers, at their clock pin plus the view's insertion delay, against the
-# top's registers that face them, at both corners. A delay buffer ahead of the column's tap moves the
-# top's registers about 19 ps at slow and 10 ps at fast, and the partitions' tree scales differently
-# between the corners, so one chain cannot balance both: buffers go in ahead of the column's tap, or
-# ahead of the partitions' branch, while the larger offset of the two corners falls.
+# Balance: the partitions' registers, at their clock pin plus the mean insertion delay written with
+# the views, against the top's registers that face them, at both corners. The delay buffers are the
+# partition tree's own BUFx12, so that they scale between the corners as that tree does (a BUFx2 chain
+# gave 19 ps at slow and 10 at fast and could not balance both). They go in ahead of the column's tap,
+# or ahead of the partitions' branch, while the larger offset of the two corners falls.
 set latencies [view_latencies $port_views]
 puts [format "cts: partition insertion delay from the views %.1f ps at slow, %.1f ps at fast" \
   [dict get $latencies slow] [dict get $latencies fast]]
@@ -163,7 +163,7 @@ proc worst_offset {offsets} {
   return [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
 }
 
-set delay_master BUFx2_ASAP7_75t_L
+set delay_master BUFx12_ASAP7_75t_L
 set offsets [balance_offsets $latencies]
 puts "cts: top registers early by [offset_text $offsets] before balancing"
 if {[worst_offset $offsets] > 400.0} {

@@ -120,7 +120,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2
 
 # the column's logic stays off the strips at global placement, which lifts these blockages before repair

@@ -43,6 +43,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef pfu_port_$corner.spef
+  read_spef pfu_port_$corner.spef
 } elseif {$guided} {
   estimate_parasitics -global_routing
 } else {
@@ -51,6 +53,9 @@ if {$routed} {
 
 # one corner a session: with several loaded, every view would get the slow clock-to-output
 write_timing_model -library_name pfu_port_$corner pfu_port_$corner.lib
+set latency [open pfu_port_$corner.latency w]
+puts $latency [format %.1f [mean_clock_arrival core_clk]]
+close $latency
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers pfu_port.lef
 }
