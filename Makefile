@@ -11,6 +11,8 @@ include flow/top.mk
 include flow/verif.mk
 include flow/scan.mk
 include flow/reports.mk
+include flow/handoff.mk
+include flow/images.mk
 
 SIGNOFF_JOBS ?= 6
 CI_DIR := build/ci
@@ -33,6 +35,9 @@ help:
 	@echo "make slvt            share of SLVT cells at each level and over the chip"
 	@echo "make ir-split        the two levels' static drops added against the specification's 3%"
 	@echo "make bench-slow-core the register-port reset run with a slow core clock (a known miss)"
+	@echo "make scan-reach      scan inputs reach only scan flops' SI pins (the functional-mode exception's proof)"
+	@echo "make top-image       the top's layout picture for the README, from its final database"
+	@echo "make handoff         GDS, LEF, Liberty, netlists, SPEF, SDC, budgets and flat reports of both levels in build/handoff"
 
 model:
 	$(MAKE) -C model
@@ -69,7 +74,7 @@ signoff:
 	$(MAKE) --no-print-directory top-gds || status=1; \
 	signoff run signoff/pfu_port.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/pfu_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in scan-sim-port scan-sim-top xcheck slvt ir-split flat-timing top-clock-report; do \
+	for check in scan-sim-port scan-sim-top scan-reach xcheck slvt ir-split flat-timing top-clock-report; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -3,76 +3,181 @@ Integration notes
 
 ``pfu_top`` is delivered to chip integration as one hard block. It contains four placements of the hardened partition ``pfu_port``, one for each root port, and the top's own logic and macros in a centre column between the second and third partitions. The processor carries two of these blocks. Ports, formats and register maps are given in the interface manual, and the structure, floorplan derivations and timing budgets in the specification.
 
-Outline and placement
----------------------
+The figures below come from the latest routed database of each level: run port-10 of the partition and run top-10 of the top, which was signed off against port-10's views and layout (``runs/index.rst``). Neither level is signed off, and the open misses stand in ``signoff/pending``.
 
-The partitions stand in a row along the block, from west to east ``u_port0``, ``u_port1``, the centre column, ``u_port2`` and ``u_port3``. Every instance has the orientation R0, so all four share one netlist, one set of pin positions and one constraint set. Channels between partitions are 10 um wide at most, and ``u_port1`` abuts the centre column. A routing band about 22 um tall runs along the south edge under the whole row.
+Levels and outlines
+-------------------
 
-=============  ==============================  ==============
-item           nominal size (um)               orientation
-=============  ==============================  ==============
-``pfu_port``   76.788 x 188.73                 R0, four times
-centre column  69.924 wide                     (top logic)
-south band     about 22 tall, full width       (top routing)
-``pfu_top``    412.032 x 215.808
-=============  ==============================  ==============
+The partitions stand in a row along the block, from west to east ``u_port0``, ``u_port1``, the centre column, ``u_port2`` and ``u_port3``. Every instance has the orientation R0, so all four share one netlist, one set of pin positions and one constraint set. Their origins lie on a 0.192 um grid, a common multiple of the M4, M6 and M7 pitches, so that every copy's pins land on the top's tracks. ``u_port1`` and ``u_port2`` abut the centre column. The channels west of ``u_port1`` and west of ``u_port3``, and the margin east of ``u_port3``, are 9.996 um wide, the west margin 4.992 um and the north margin 5.19 um. A routing band 21.888 um tall runs along the south edge under the whole row, with twelve rows of cells at its foot for the clock trunk and the repeaters of the band's wires. Sizes and origins are those of run top-10's DEF.
 
-The partition's outline was fixed from trial synthesis (``runs/pfu_port_trial.rst``), and the top's die follows from it (``runs/pfu_top_floorplan.rst``). Both are wider than the plan's 70 x 176 um column because the partition has more cells than estimated.
+=============  ===================  ========================  ===========  ==============
+item           size (um)            origin in pfu_top (um)    orientation  signal layers
+=============  ===================  ========================  ===========  ==============
+``pfu_top``    412.032 x 215.808    0, 0                                   M1 to M7
+``pfu_port``   76.788 x 188.73      (below)                   R0           M1 to M6
+``u_port0``                         4.992, 21.888
+``u_port1``                         91.776, 21.888
+centre column  69.9 wide            168.564 to 238.464 in x                (top logic)
+``u_port2``                         238.464, 21.888
+``u_port3``                         325.248, 21.888
+=============  ===================  ========================  ===========  ==============
+
+The partition's core is 74.628 x 186.57 um inside a margin of 1.08 um, and the top's core has the same margin. The top cannot route across a partition, so the partitions' east-edge buses of ``u_port0``, ``u_port2`` and ``u_port3`` drop down the channel east of each partition into the band and reach the centre column from below. ``u_port1``'s bus enters the column directly. The wire from ``u_port3`` is about 220 um and the one from ``u_port1`` about 20 um. M8 and M9 carry only power.
+
+Both outlines were fixed from trial synthesis (``runs/pfu_port_trial.rst``, ``runs/pfu_top_floorplan.rst``) and are larger than the plan's 70 x 176 um column because the partition has more cells than estimated.
 
 Partition pins
 --------------
 
-Pins are grouped by side so that the header flows from south to north and the connections to the top leave from the lowest part of the east edge. Pins on the south and north edges are on M5. Pins on the east and west edges are on M4 and M6, the layers of the band and the channels.
+Pins are placed by edge so that the header flows from south to north and the connections to the top leave from the lowest part of the east edge. Positions are in the partition's own frame, from the abstract of run port-10 (``build/pfu_port/views/pfu_port.lef``). The pin placer chooses the positions inside the regions that ``flow/pfu_port/floorplan.tcl`` sets, so a new floorplan may move them within those regions, and the abstract of the run in hand is the reference.
 
-=====  ====================================================================  ====  ============  ==========
-side   ports                                                                 pins  span          pitch (um)
-=====  ====================================================================  ====  ============  ==========
-south  ``in_valid``, ``in_ready``, ``in_hdr[175:0]``, with ``core_clk`` and  180   whole edge    0.39
-       ``rst_n`` at the centre
-north  ``out_valid``, ``out_ready``, ``out_hdr[179:0]``                      182   whole edge    0.38
-east   miss (33), fill (71), invalidation (32) and configuration (75)        211   lowest 40 um  0.19
-west   ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``                      17    anywhere
-=====  ====================================================================  ====  ============  ==========
+=====  ============================================  ====  =====  ========================  ==========
+edge   ports                                         pins  layer  position (um)             pitch (um)
+=====  ============================================  ====  =====  ========================  ==========
+south  ``in_valid``, ``in_ready``, ``rst_n``,        4     M5     x 38.220 to 38.508        0.096
+       ``core_clk``
+south  ``in_hdr[175:0]``                             176   M5     x 40.428 to 57.228        0.096
+north  ``out_hdr[179:0]``                            180   M5     x 19.116 to 36.300        0.096
+north  ``out_valid``, ``out_ready``                  2     M5     x 38.316 and 38.412       0.096
+east   fill channel (``fill_*``)                     71    M4     y 21.228 to 27.948        0.096
+east   miss channel (``miss_*``)                     33    M6     y 27.664 to 31.760        0.128
+east   configuration channel (``cfg_*``)             75    M4     y 28.428 to 35.532        0.096
+east   invalidation channel (``inv_*``)              32    M6     y 31.888 to 35.856        0.128
+west   ``scan_out[7:0]``                             8     M6     y 2.448 to 3.344          0.128
+west   ``scan_en``                                   1     M6     y 94.352
+west   ``scan_in[7:0]``                              8     M4     y 185.964 to 186.636      0.096
+=====  ============================================  ====  =====  ========================  ==========
 
-The east-edge buses of ``u_port0``, ``u_port2`` and ``u_port3`` drop down the channel east of each partition into the band and reach the centre column from below. ``u_port1``'s bus enters the column directly. The wire from ``u_port3`` is about 220 um and the one from ``u_port1`` about 20 um.
+``core_clk`` sits at x 38.508 um, next to the centre of the south edge (38.394 um). The supply pins ``VDD`` and ``VSS`` are the partition's M6 straps, which cross its whole core width (1.08 to 75.708 um) at a pitch of 5.4 um.
+
+Top pins
+--------
+
+Positions are in the top's frame, from the DEF of run top-10. The regions are set in ``flow/pfu_top/floorplan.tcl``: each root port's pins under and over its own partition, the walk, invalidation and register ports north of the centre column, the core clock and reset south of it, and scan on the west and east edges.
+
+=====  ======================================================  ==================  ==========================
+edge   ports                                                   pins and layers     position (um)
+=====  ======================================================  ==================  ==========================
+south  ``rp0_in_*``                                            178, M5 and M7      x 43.152 to 62.480
+south  ``rp1_in_*``                                            178, M5 and M7      x 129.936 to 149.264
+south  ``rp2_in_*``                                            178, M5 and M7      x 276.624 to 295.952
+south  ``rp3_in_*``                                            178, M5 and M7      x 363.408 to 382.736
+south  ``core_clk``                                            1, M5               x 201.516
+south  ``core_rst_n``                                          1, M7               x 205.456
+north  ``rp0_out_*``                                           182, M5 and M7      x 23.824 to 43.408
+north  ``rp1_out_*``                                           182, M5 and M7      x 110.608 to 130.192
+north  ``rp2_out_*``                                           182, M5 and M7      x 257.296 to 276.880
+north  ``rp3_out_*``                                           182, M5 and M7      x 344.080 to 363.664
+north  ``axi_*`` (138), ``inv_*`` (66), ``reg_*`` (83),        289, M5 and M7      x 200.076 to 238.380
+       ``mgmt_clk``, ``mgmt_rst_n``
+west   ``scan_en``                                             1, M6               y 18.576
+west   ``scan_out`` of chains 0 to 15, 32 and 33               18, M6              y 18.704 to 20.880
+west   ``scan_in`` of chains 32 and 33                         2, M4               y 20.844 and 20.748
+west   ``scan_in`` of chains 0 to 15                           16, M4              y 207.468 to 208.908
+east   ``scan_in`` of chains 34 and 35                         2, M4               y 2.028 and 2.124
+east   ``scan_out`` of chains 16 to 31, 34 and 35              18, M4              y 19.212 to 20.844
+east   ``scan_in`` of chains 16 to 31                          16, M6              y 207.248 to 209.168
+=====  ======================================================  ==================  ==========================
+
+Each root port's pins stand under or over the matching pins of its partition, 134 of each group on M5 and the rest on M7. A partition chain's input port sits at the north end beside the partitions' scan inputs, and every other scan port at the height of the band. The supply pins are the top's M9 straps, 17 for ``VDD`` and 17 for ``VSS``, 1.6 um wide over the core height, one pair every 25 um with 0.4 um between the two rails of a pair.
 
 Clocks
 ------
 
-``core_clk`` enters ``pfu_top`` at the centre of its south edge. A balanced trunk in the band reaches each partition's clock pin at the centre of its south edge, and the centre column. Each partition's own tree is built inside it, and its insertion delay is part of its Liberty view, so the top balances its trunk to the partitions' registers rather than to their pins. ``mgmt_clk`` enters at the north centre and reaches only the management side of the register port. It does not enter the partitions. The two clocks are asynchronous, and every crossing between them is in the register port.
+``core_clk`` enters ``pfu_top`` at x 201.516 um on the south edge, below the centre column. A trunk of placed buffers in the band's rows reaches each partition's clock pin at the centre of its south edge, and the column's own tree. Each partition's tree is built inside it, and its insertion delay is part of its Liberty view, so the top balances its trunk to the partitions' registers rather than to their pins. ``mgmt_clk`` enters at the north centre and reaches only the management side of the register port. It does not enter the partitions. The two clocks are asynchronous, and every crossing between them is in the register port.
+
+The arrivals of run top-10's final database against run port-10's views, from ``make top-clock-report TOP_CLOCK_STAGE=final`` (rising edge, ps):
+
+=================================================  ===============================  ===============================
+point                                              SS                               FF
+=================================================  ===============================  ===============================
+partition clock pins                               154.0 to 180.7                   102.2 to 123.5
+partition insertion delay, from the views          138.3 to 209.5 (mid 173.9)       80.9 to 123.3 (mid 102.1)
+partition registers (pin and insertion delay)      327.9 to 354.6                   204.3 to 225.6
+top's registers, 3,918                             293.8 to 335.4, skew 41.6        180.9 to 209.4, skew 28.5
+=================================================  ===============================  ===============================
+
+The offset between the levels is the mean arrival of the top's registers that face a partition (198 for each, those reached from its signal pins through logic alone) less the arrival at the partition's registers, which is its clock pin's arrival and the view's mid insertion delay. A negative offset means that the top's registers are clocked first.
+
+===========  ==============  ==============  =========  =========
+partition    clock pin, SS   clock pin, FF   offset SS  offset FF
+===========  ==============  ==============  =========  =========
+``u_port0``  154.0           102.2           -15.8      -12.0
+``u_port1``  157.3           104.8           -19.5      -15.0
+``u_port2``  180.7           123.5           -42.5      -33.5
+``u_port3``  176.7           119.8           -38.7      -30.3
+===========  ==============  ==============  =========  =========
+
+The east partitions' clock pins are reached 19 to 27 ps after the west ones at SS, which the trunk's placement estimate did not show. Sign-off of run port-10, which times the partition alone from its clock port, gives a mean arrival of 281.8 ps at its registers at SS and 168.0 ps at FF, with 74.2 ps of skew. These are larger than the views' insertion delay, to which the trunk is balanced, and the difference has not been traced. Sign-off of run top-10 gives 311.7 ps and 191.8 ps at the top's registers, with 41.6 ps of skew, as the clock report does.
 
 Resets
 ------
 
-``core_rst_n`` enters at the south centre and ``mgmt_rst_n`` at the north centre. Both may be asserted and released asynchronously. Each is released through a reset synchroniser in its own clock inside the top. The synchronised core reset reaches every partition's ``rst_n`` through a pipelined reset tree of equal depth, whose last stage sits next to each partition's south-centre pin, so all partitions and the top leave reset in the same cycle. ``rst_n`` of a partition is synchronous to ``core_clk`` and is driven only by that tree. The AXI4 memory side must be reset by ``core_rst_n`` as well. What a reset of one domain alone does is given in the interface manual.
+``core_rst_n`` enters at the south centre and ``mgmt_rst_n`` at the north centre. Both may be asserted and released asynchronously. Each is released through a reset synchroniser in its own clock inside the top. The synchronised core reset passes a trunk flop, then one flop for each partition and one for the top's logic, and each partition registers its ``rst_n`` once more, so all partitions and the top leave reset in the same cycle. ``rst_n`` of a partition is synchronous to ``core_clk`` and is driven only by that tree. The AXI4 memory side must be reset by ``core_rst_n`` as well. What a reset of one domain alone does is given in the interface manual.
 
 Scan
 ----
 
-Scan is full, with 36 chains that each stay on one clock. The block's chain ports connect as follows:
+Scan is full, with 36 chains that each stay on one clock. Lengths are those that the scan shift simulation traced on the final netlists of runs top-10 and port-10 (``make scan-sim-top``, which passed).
 
-==========  =============================  ========  ============================
-chains      path                           clock     ports
-==========  =============================  ========  ============================
-8i to 8i+7  through ``u_port{i}``          core_clk  i = 0, 1 west, i = 2, 3 east
-32 to 34    top logic                      core_clk  32 and 33 west, 34 east
-35          top logic, register port side  mgmt_clk  east
-==========  =============================  ========  ============================
+==========  ==============================  ========  ===================  ================================
+chains      path                            clock     flops in each chain  ports
+==========  ==============================  ========  ===================  ================================
+8i to 8i+7  through ``u_port{i}``           core_clk  795 or 796           i = 0, 1 west, i = 2, 3 east
+32 to 34    top logic                       core_clk  1,305 or 1,306       32 and 33 west, 34 east
+35          top logic, register port side   mgmt_clk  88                   east
+==========  ==============================  ========  ===================  ================================
 
-``scan_en`` is also the test enable of every clock gate and must be held low in functional mode. Chains shift at 200 MHz on every clock, with a budget of 1.5 ns on every port in shift. A partition chain holds about 650 flops (an estimate).
+``scan_en`` is also the test enable of every clock gate and must be held low in functional mode. Chains shift at 200 MHz on every clock, with a budget of 1.5 ns on every port in shift. The longest chain takes 1,306 cycles, 6.5 us at 200 MHz.
 
 Power grid
 ----------
 
-=========  ===============================================  ===========
-level      layers                                           static drop
-=========  ===============================================  ===========
-partition  M1 rails, M5 and M6 straps, power pins on M6     1.0%
-top        M7 straps over the whole block, M8 and M9 mesh   2.0%
-chip       bumps on a pitch of 50 um or less for each rail
-=========  ===============================================  ===========
+=========  =================================================  =========================  ===========
+level      layers                                             supply pins                static drop
+=========  =================================================  =========================  ===========
+partition  M1 and M2 rails, M5 and M6 straps at 5.4 um,       M6 straps                  1.0%
+           M5 at 1.08 um over each macro
+top        M1 and M2 rails in the rows, M5 and M6 straps at   M9 straps                  2.0%
+           10.8 um outside the partitions, M5 at 2.16 um
+           over each macro, M7 straps at 10.8 um over the
+           whole die, M8 and M9 at 25 um
+chip       bumps on a pitch of 50 um or less for each rail                               3% in all
+=========  =================================================  =========================  ===========
 
-The partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power. The 3% static drop of each rail is divided between the partition and the top's grid, since their drops add, and the chip must feed M9 from bumps at the stated pitch. The analysis takes each 64x256, 256x64 and 256x128 macro at 4 mW and each smaller macro at 1.5 mW.
+The top's M7 straps land on the partitions' M6 straps, and the top's own M5 and M6 straps stop 0.5 um short of each partition. The 3% static drop of each rail is divided between the partition and the top's grid, since their drops add, and the chip must feed M9 from bumps at the stated pitch. The analysis takes each 64x256, 256x64 and 256x128 macro at 4 mW and each smaller macro at 1.5 mW.
+
+The measured drops, from sign-off on each level and their sum from ``make ir-split`` (``build/reports/ir_split.txt``):
+
+====  ==================  ================  ======  =====
+rail  pfu_port (port-10)  pfu_top (top-10)  sum     limit
+====  ==================  ================  ======  =====
+VDD   0.789%              2.763%            3.552%  3%
+VSS   0.889%              2.601%            3.490%  3%
+====  ==================  ================  ======  =====
+
+The partition meets its 1.0%. The top's drop peaks at the directory-pointer table (19.3 mV on VDD), whose M5 straps were 2.16 um apart in run top-10. The scripts now give 1.08 um over the top's macros, which no finished run has used. The sum adds two separate analyses, and the top's analysis takes each partition as one load at the power of the partition's own sign-off run. No analysis of both grids together was run.
+
+Macros
+------
+
+Every SRAM is a platform macro behind a project wrapper. The count below was taken from the final netlists of runs port-10 and top-10. At ``CONTEXT_WAYS`` = 2 the block holds 34 macros, 7 in each partition and 6 in the top. At four ways each partition would hold two more tag macros, 42 in all.
+
+=======  ======================  =====  =================================================  ==============
+level    master                  count  instance                                           use
+=======  ======================  =====  =================================================  ==============
+port     ``fakeram7_64x28``      2      ``u_context.g_way[0..1].u_tag.u_macro``            context tags
+port     ``fakeram7_64x256``     1      ``u_context.u_policy.u_macro``                     policy entries
+port     ``fakeregfile_32x46``   4      ``u_replay.g_macro[0..3].u_headers.u_macro``       replay queue
+top      ``fakeram_256x128``     1      ``u_l2_cache.u_tags.u_macro``                      second-level
+                                                                                           tags
+top      ``fakeram_256x64``      4      ``u_l2_cache.g_entry[0..3].u_entries.u_macro``     second-level
+                                                                                           entries
+top      ``fakeregfile_128x64``  1      ``u_walker.u_pointers.u_macro``                    directory
+                                                                                           pointers
+=======  ======================  =====  =================================================  ==============
+
+In the top, ``g_entry[0]`` and the tag macro stand on the column's west edge (orientation MY, from y 63.744 um) and ``g_entry[1..3]`` on its east edge from y 23.04 um, with the directory-pointer table above them at y 151.104 um. The platform's SRAMs have no layout, so their cells are empty in the GDS of both levels, and the SRAMs' own layout must be merged into them at integration.
 
 Port budgets
 ------------
@@ -91,33 +196,130 @@ scan (``scan_*``)                  west and east           1.5 ns in shift, 500 
 clocks and resets                  as above                drive and load only
 =================================  ======================  ===============================
 
-The partition's first budgets, used to harden ``pfu_port``, are these:
+Partition budgets
+-----------------
 
-=================  ===============================================  ========================
-partition ports    budget                                           covers
-=================  ===============================================  ========================
-south (``in_*``)   420 ps at the partition pin                      top budget and band wire
-north (``out_*``)  520 ps at the partition pin                      top budget and top wire
-east, maximum      550 ps outside the partition, in each direction  ``u_port3``, 220 um wire
-east, minimum      0 ps                                             ``u_port1``, abutting
-=================  ===============================================  ========================
+The partition has one constraint set for its four places (``constraints/pfu_port/func.sdc``, with the
+same figures under ``[[timing.port]]`` in ``signoff/pfu_port.toml``). A budget is the delay outside the
+partition, counted from the mean clock arrival at the partition's registers: the maximum is timed at
+SS for setup and the minimum at FF for hold. The budgets were set once more from the first flat run
+(``runs/flat_timing.rst``, runs port-10 and top-10), as follows.
 
-The east-edge budgets are rebudgeted once from the first flat run with extracted parasitics across both levels. Each port's budget and flat slack for every instance, before and after that rebudget, are reported with the hand-off.
+The flat run's worst path through each port group was split into the time inside the partition, the
+time in the top (its port wires, repeaters and logic) and the offset between the launching and the
+capturing clock. At SS, with 30 ps of setup uncertainty, a port path has 970 ps less the capturing
+register's setup time. The split showed three causes of the misses, none of them a budget too small
+for the wire alone.
+
+- Clock offset. The partition's views had been written from an extraction that left the wires out of
+  their timing, so their clock tree paths read 138 to 209 ps at SS where the partition's registers sit
+  250 ps after its clock pin on average. The top's trunk was balanced against the short figure, and its
+  column registers were clocked up to 186 ps ahead of the registers of ``u_port3``. The views are now
+  written from a SPEF read back for their corner, with the mean register arrival beside them
+  (``pfu_port_CORNER.latency``: 250.5 ps at SS, 191.3 ps at TT and 157.4 ps at FF on run port-10),
+  and the trunk is balanced against that figure.
+- Logic after an east-edge pin. ``fill_ready`` left ``u_port3`` 308 ps after its clock and then met
+  210 ps of repeated wire and 446 ps of the fill queue's logic before a register (657 ps in the top at
+  SS against the 550 ps budget). ``miss_valid`` and ``inv_ready`` had the same shape. The top now
+  registers them at its side of the pin, so the top's part of these paths is the wire and a setup time.
+- The out_ready input had 500 ps outside the chip by the specification and 20 ps for the top, while
+  the top's port wire and buffers took 57 to 83 ps. Its partition logic (9 gates, 393 ps at SS) now
+  has out_ready only as the select of prepared next states at each register, and its budget grows by
+  the top's part.
+
+For hold at FF the partition's registers stood 56 to 78 ps after the flat run's reference, and the
+header inputs of ``u_port2`` and ``u_port3`` missed by up to 19.5 ps. After the trunk is balanced, the
+offset left at FF is half a BUFx12 delay step and the spread of the four clock pins (up to 21 ps at FF
+in run top-10). Every input's minimum budget is therefore -20 ps, so that the partition repairs that
+much hold on its own side, and the top repairs the rest in its south strip.
+
+The split at SS of the worst path of each group, in ps (outermost and innermost instance where they
+differ; "top" is the top's wires, repeaters and logic, "partition" its own cells and wires):
+
+=====================  =========  ======================  ==============  ===========  ======
+group                  direction  worst instance          partition       top          slack
+=====================  =========  ======================  ==============  ===========  ======
+``in_*``               input      u_port0                 210.8           19.4         +277.5
+``out_ready``          input      u_port0                 425.5           83.4         -114.6
+``out_valid/out_hdr``  output     u_port2                 235.4           2.4          +204.4
+east inputs            input      u_port3                 303.0           623.6        +123.3
+east outputs           output     u_port3                 307.5           657.1        -195.3
+``scan_in``            input      u_port0                 389.6           261.2        -291.1
+``scan_out``           output     u_port2                 262.8           192.4        -23.9
+=====================  =========  ======================  ==============  ===========  ======
+
+Budgets before and after, in ps (minimum / maximum):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - direction
+     - before
+     - after
+     - covers
+   * - ``in_valid``, ``in_hdr``
+     - input
+     - 0 / 420
+     - -20 / 420
+     - 400 at the top and up to 20 of band wire
+   * - ``in_ready``
+     - output
+     - 0 / 420
+     - 0 / 420
+     - as above
+   * - ``rst_n``
+     - input
+     - 0 / 420
+     - -20 / 420
+     - from the top's reset tree
+   * - ``out_ready``
+     - input
+     - 0 / 520
+     - -20 / 560
+     - 500 at the top and up to 60 of port wire and buffer in the north strip
+   * - ``out_valid``, ``out_hdr``
+     - output
+     - 0 / 520
+     - 0 / 520
+     - 500 at the top; the pins face the top's ports
+   * - east inputs
+     - input
+     - 0 / 550
+     - -20 / 550
+     - column register, logic and up to 220 um of band wire (``u_port3``)
+   * - east outputs
+     - output
+     - 0 / 550
+     - 0 / 550
+     - band wire and the top's pin register
+   * - ``scan_en``, ``scan_in``
+     - input
+     - 0 / 500
+     - -20 / 500
+     - setup not timed in the functional mode
+   * - ``scan_out``
+     - output
+     - 0 / 500
+     - 0 / 500
+     - chain outputs along the north strip
+
+The scan inputs reach only the SI pins of scan flops whose SE follows ``scan_en``
+(``make scan-reach-port`` and ``make scan-reach-top``), and the functional mode holds ``scan_en`` at 0,
+so both levels' functional constraints leave their setup out (``set_false_path -setup``). The shift
+mode still times them at 200 MHz, and their hold stays checked in both modes.
 
 Hand-off views
 --------------
 
-The Makefile builds these views for each level into ``build/``. None of them has been built yet.
+``make handoff`` writes the views for integration into ``build/handoff``: the GDS, the LEF abstract, Liberty at three corners, the netlists, SPEF at two corners, the SDC of each mode, the budget table and the flat timing reports.
 
-=======  ======================================  ========  =======  =============
-view     content                                 pfu_port  pfu_top  status
-=======  ======================================  ========  =======  =============
-GDS      layout                                  yes       yes      not yet built
-LEF      abstract with pins and blockages        yes       yes      not yet built
-Liberty  timing model at SS and FF               yes       yes      not yet built
-netlist  routed Verilog netlist                  yes       yes      not yet built
-SPEF     extracted parasitics                    yes       yes      not yet built
-SDC      constraints for ``func`` and ``shift``  yes       yes      not yet built
-=======  ======================================  ========  =======  =============
+Limits of the views
+-------------------
 
-Figures in these notes are derived from the platform's views and from estimates. Every timing figure that rests on the macros' typical-only views is an estimate.
+- The SRAMs' timing views are typical only. Their timing carries a 10% derate, so every timing figure here, and the partition's Liberty views, are estimates.
+- The partition's Liberty views are written by ``make port-views`` from its routed database, one corner a session, with the flow's own extraction rather than sign-off's. In run port-10 the flow read the worst hold at -20.4 ps where sign-off read -5.2 ps.
+- The partition's abstract blocks M1 to M6 over its whole outline, so the top routes over a partition only on M7 and above.
+- ASAP7 has no LVS deck and no antenna rules. Sign-off's lvs traces the GDS's metal to the cells' pins, and no antenna check has anything to judge.
+- The flat timing of run top-10 with port-10 in its four places (``runs/flat_timing.rst``) covers the functional mode only. Shift mode was timed at each level alone.
+- Not run: the top with the north strip, the port buffers and the denser macro straps of its present scripts (run top-11 was stopped at placement), and the rebudget of the ports from the flat run.

@@ -1,43 +1,46 @@
 # Jindabyne-PFU
 
-Jindabyne-PFU is the PASID redirect and filtering unit for the four PCIe Gen5 x16 root ports of a server processor. Every request header is looked up by function number and PASID, then sent upstream with its PASID replaced by a domain, redirected to a peer root port, or sent to the error path. It is built in ASAP7 at 1.0 GHz as two levels: the partition `pfu_port`, hardened once and placed four times, and the top `pfu_top` with the shared second-level cache, the table walker, the invalidation path and the register port.
+Jindabyne-PFU is the PASID redirect and filtering unit for the four PCIe Gen5 x16 root ports of a server processor, which carries two of these blocks. Each request header is looked up by its function number and PASID. It is then sent upstream with its PASID replaced by a domain, redirected to a peer root port, or sent to the error path. The design is built in ASAP7 at 1.0 GHz as two levels: the partition `pfu_port`, hardened once and placed four times, and the top `pfu_top`, which holds the shared second-level cache, the table walker, the invalidation path and the register port.
 
-![pfu_port routed, run port-10](runs/pfu_port_routed.png)
+![pfu_top, run top-10](runs/pfu_top_layout.png)
 
-The design is not signed off. Both levels have been taken through a first full pass to a routed GDS and a full `signoff run`. The partition's run (port-10) ends `SIGNOFF OPEN`: 26 of sign-off's checks pass, and three miss by small margins; the top's run (top-10) also ends `SIGNOFF OPEN`: 25 checks pass and five miss, mostly on timing at its ports and across the partition boundary, where the two levels' port budgets are still those of the plan. Every miss stands in `signoff/pending` with its figure. The RTL is frozen.
+The top of run top-10 as `make top-image` draws it: the four partitions as their abstracts with their signal pins, the six macros of the centre column (orange) and the top's own cells (blue) in the column and along the south band.
+
+The design is not signed off. Both levels have been taken through a first full pass to a routed GDS and a full `signoff run`. The partition's run (port-10) ends `SIGNOFF OPEN`: 26 of sign-off's checks pass, and three miss by small margins. The top's run (top-10) also ends `SIGNOFF OPEN`: 25 checks pass and five miss, mostly on timing at its ports and across the partition boundary, where the two levels' port budgets are still those of the plan. Every miss stands in `signoff/pending` with its figure. The RTL is frozen.
 
 ## Targets and results
 
-Slack is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10% on the typical-only SRAM views and 30 ps of setup uncertainty, so every timing figure is an estimate. Sign-off's figures come from `signoff run` on the named run's GDS. Runs are recorded in [runs/index.rst](runs/index.rst).
+Slack is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10% on the typical-only SRAM views and 30 ps of setup uncertainty, so every timing figure is an estimate. Sign-off's figures come from `signoff run` on the named run's GDS and are recorded in `runs/signoff.csv`. Runs are described in [runs/index.rst](runs/index.rst). The commit is the one whose scripts built the run or ran the check. Run top-10 used the top scripts of 524f8eb before their north strip, port buffers and denser macro straps.
 
 | target | specification | result | run | commit |
 |---|---|---|---|---|
-| headers per 1,000 cycles, four ports | at least 3,990 | 4,000 | bench `test=workload` (sign-off on port-10) | 5cb411e |
-| hit latency, south to north | at most 8 cycles | 6 | bench `test=workload` | 5cb411e |
-| partition logic cells, synthesis | about 24,000 | 27,314 | sign-off on port-10 | 5cb411e |
-| partition setup slack at SS, sign-off | met | -2.4 ps (1 endpoint) | port-10 | 5cb411e |
-| partition hold slack at FF, sign-off | met | -5.2 ps (7 endpoints) | port-10 | 5cb411e |
+| headers per 1,000 cycles, four ports | at least 3,990 (one a cycle a port) | 4,000 | bench `test=workload`, sign-off on port-10 and top-10 | 5cb411e |
+| hit latency, south to north | at most 8 cycles | 6 cycles | bench `test=workload`, sign-off on port-10 and top-10 | 5cb411e |
+| SRAM macros | 42 at four ways, 34 at `CONTEXT_WAYS` = 2 | 34 (7 in each partition, 6 in the top) | final netlists of port-10 and top-10 | 5cb411e, 524f8eb |
+| partition cells | about 24,000 | 27,314 logic cells after synthesis, 32,725 placed | sign-off on port-10 | 5cb411e |
+| top's own cells | about 15,000 | 24,206 logic cells after synthesis, 29,990 placed | sign-off on top-10 | 524f8eb |
+| cells over the chip (top and four partitions) | about 111,000 placed | 160,890 placed, 133,462 logic cells after synthesis | `make slvt` on port-10 and top-10 | 57adcff |
+| SLVT share | at most 25% | 0% (LVT and RVT only) | `make slvt` on port-10 and top-10 | 57adcff |
 | partition utilization | 52% | 52.02% | sign-off on port-10 | 5cb411e |
-| partition static IR drop | at most 1.0% | passes (sign-off's ir) | port-10 | 5cb411e |
-| partition router violations, DRC | none | 0, drc passes | port-10 | 5cb411e |
-| partition power, bench workload | | 53.7 mW (43.5 mW the SRAMs' own figures) | sign-off on port-10 | 5cb411e |
-| south band global-route overflow (R8) | none | 0 | top-10 | 524f8eb, see `runs/index.rst` |
-| top setup slack at SS, sign-off | met | -54.1 ps (1,150 endpoints) | top-10 | 524f8eb, see `runs/index.rst` |
-| top hold slack at FF, sign-off | met | -31.9 ps (473 endpoints) | top-10 | 524f8eb, see `runs/index.rst` |
-| top router violations, DRC | none | 0, drc passes | top-10 | 524f8eb, see `runs/index.rst` |
-| top static IR drop | at most 2.0% | 2.76% at the directory-pointer table | top-10 | 524f8eb, see `runs/index.rst` |
+| partition setup slack at SS | at least 0 | -2.4 ps (1 endpoint) | sign-off on port-10 | 5cb411e |
+| partition hold slack at FF | at least 0 | -5.2 ps (7 endpoints) | sign-off on port-10 | 5cb411e |
+| top setup slack at SS | at least 0 | -54.1 ps (1,150 endpoints) | sign-off on top-10 | 524f8eb |
+| top hold slack at FF | at least 0 | -31.9 ps (473 endpoints) | sign-off on top-10 | 524f8eb |
+| flat slack at the partition ports, SS | at least 0 at every instance | setup -291.1 ps, hold +2.2 ps | `make flat-timing` on port-10 and top-10 (`runs/flat_timing.rst`) | 25af873 |
+| flat slack at the partition ports, FF | at least 0 at every instance | setup -131.3 ps, hold -19.5 ps | `make flat-timing` on port-10 and top-10 (`runs/flat_timing.rst`) | 25af873 |
+| static IR drop, partition | at most 1.0% | 0.79% (VDD), 0.89% (VSS) | sign-off on port-10 | 5cb411e |
+| static IR drop, top | at most 2.0% | 2.76% (VDD), 2.60% (VSS), at the directory-pointer table | sign-off on top-10 | 524f8eb |
 | static IR drop, both levels added | at most 3% | 3.55% (VDD), 3.49% (VSS) | `make ir-split` on port-10 and top-10 | 57adcff |
-| top's own cells | about 15,000 | 29,990 placed | sign-off on top-10 | 524f8eb |
-| cells over the chip | about 111,000 | 160,890 (top and four partitions) | `make slvt` on port-10 and top-10 | 57adcff |
-| flat timing across both levels | port budgets hold | setup -291.1 ps at SS, hold -19.5 ps at FF (`runs/flat_timing.rst`) | `make flat-timing` on port-10 and top-10 | this landing |
-| scan shift through every chain | every bit right | 8 chains of the partition, 36 of the top | `make scan-sim-port`, `make scan-sim-top` on port-10 and top-10 | 57adcff |
-| clock skew at the top's registers | | 41.6 ps at SS; partitions' registers 16 to 43 ps after the top's facing ones | `make top-clock-report` on top-10 | 57adcff |
+| DRC, LVS and routing, partition | clean | passes (LVS traces metal, as ASAP7 has no deck) | sign-off on port-10 | 5cb411e |
+| DRC, LVS and routing, top | clean | DRC and routing pass, LVS fails (2,000 n-wells without a tap along `u_port2`'s centre line) | sign-off on top-10 | 524f8eb |
 | mutants caught, all modules (top's draw) | 26 of 30 | 29 | `signoff --only mutants` on the top, in CI | 8cb90ee |
 | mutants caught, control logic (top's draw) | 14 of 20 | 17 | `signoff --only mutants` on the top, in CI | 8cb90ee |
 | mutants caught, all modules (partition's draw) | 26 of 30 | 27 | sign-off on port-10 | 5cb411e |
 | mutants caught, control logic (partition's draw) | 14 of 20 | 20 | sign-off on port-10 | 5cb411e |
-| line and branch coverage | 90% each | 99.65% and 99.57% | `signoff --only coverage` on the top | 381be9e |
-| SLVT share | at most 25% | 0% (LVT and RVT only) | `make slvt` on port-10 and top-10 | 57adcff |
+| line and branch coverage, top | 90% each | 99.65% and 99.57% | `signoff --only coverage` on the top | 381be9e |
+| line and branch coverage, partition | 90% each | 100% and 100% | sign-off on port-10 | 5cb411e |
+| scan shift, partition | every bit of every chain right | 8 chains, 6,363 flops, 2,053 bits compared, passes | `make scan-sim-port` on port-10 | 57adcff |
+| scan shift, top | every bit of every chain right | 36 chains, 29,456 flops, 26,776 bits compared, passes | `make scan-sim-top` on top-10 with port-10 | 57adcff |
 
 ## Status
 
@@ -61,7 +64,7 @@ This is what `.ci/run` calls. It runs the reference model's self-test; `signoff 
 
 `make signoff` rebuilds both levels from the committed files to GDS and views, runs the full `signoff run` on each, then the scan shift simulation at both levels, the four-state simulation, the SLVT share, the sum of the two levels' IR drops, flat timing across the hierarchy and the clock report. It runs outside CI and takes about four hours on 15 cores. What sign-off does not pass stands in `signoff/pending` with its figure and reason; no row there starts with `tool:`, as no check of the command itself was found wrong.
 
-Other targets (`make help` lists them): `make model` (Murphi models, outside CI), `make reference`, `make port-place`, `make port-gds`, `make port-views`, `make top-gds`, `make scan-sim-port`, `make scan-sim-top`, `make flat-timing`, `make slvt`, `make ir-split`, `make top-clock-report` and `make bench-slow-core`, the register-port run outside the specified clocks, which fails.
+Other targets (`make help` lists them): `make model` (Murphi models, outside CI), `make reference`, `make port-place`, `make port-gds`, `make port-views`, `make top-gds`, `make scan-sim-port`, `make scan-sim-top`, `make flat-timing`, `make slvt`, `make ir-split`, `make top-clock-report`, `make top-image` (the picture above, from the top's final database, in about 6 s) and `make bench-slow-core`, the register-port run outside the specified clocks, which fails.
 
 ## Layout
 
