@@ -80,13 +80,13 @@ mutant change                                           why no test at the ports
 
 The RTL's own assertion that each slot's count equals the entries that wait on it would catch mutant 93 if it could occur, but signoff simulates mutants without assertions.
 
-The partition has a draw of its own (``signoff/pfu_port.toml``), made in ``u_port0`` and judged by the same runs, so only phases on root port 0 can catch it. ``signoff --only mutants`` on pfu_port at the working tree of this landing caught 27 of 30 and 20 of 20, in 313 s on 2 cores. Before the two phases below it caught 25 of 30 and passed the control draw.
+The partition has a draw of its own (``signoff/pfu_port.toml``), made in ``u_port0`` and judged by the same runs, so only phases on root port 0 can catch it. ``signoff --only mutants`` on pfu_port caught 27 of 30 and 20 of 20 before the north port's ``out_ready`` logic was restructured, and 26 of 30 and 20 of 20 after it (the new expressions moved the draw, which is exactly at the bar of 26). Before the two phases below it caught 25 of 30 and passed the control draw. At the top, the draw with the east-edge registers caught 29 of 30 and 17 of 20, the same four survivors as before under new numbers.
 
 Mutant 7 never sets the reservation flag of slot 3, so a slot freed while a head waits for one stays open, and a new miss that reaches the park decision before the head's replay takes it. A ``misses`` phase fills the eight slots of port 0 with keys whose walks are held, parks a ninth key's read as a waiting head, releases one walk and offers a new key's read 0 to 22 cycles later, for each slot. The new key must not be walked before the head. A trial is aimed when the new read is accepted in the four cycles before the read that frees the slot leaves the north port, because it then reaches the park decision while the slot is free and reserved, and the phase fails when no offset of a slot is aimed.
 
 Mutant 29 drops a head from the queue of waiting heads when its replay misses again and finds no slot, so it is never replayed. Another ``misses`` phase parks a read for order behind a posted write, invalidates the read's key and parks a slotless head of another function while every slot is busy. The write's slot is then reserved for that head, so the read misses on its replay, finds no slot and waits for the next one. The phase checks that the head is walked first and that every header leaves.
 
-The mutants below survive in the partition's draw. Mutant 19 changes nothing that any run reaches, and mutants 2 and 23 change the ports only where the interface fixes nothing.
+The mutants below survived the partition's draw before the north port changed, under the numbers of that draw. Mutant 19 changes nothing that any run reaches, and mutants 2 and 23 change the ports only where the interface fixes nothing. In the present draw they are mutants 2, 20 and 24, and a fourth survives: mutant 23 flips bit 2 of ``next[picked_index]`` in ``pfu_port_replay.sv`` (line 246), which sets the front flag on the wrong queue entry. Whether a test at the ports can catch it has not been worked out, and it stands as a listed miss.
 
 ====== ================================================ ==========================================================
 mutant change                                           why no test at the ports can catch it
@@ -135,11 +135,26 @@ Scan shift simulation
 
 ``make scan-sim-port`` and ``make scan-sim-top`` read a level's final netlist (the top's with the partition's netlist in its four places), trace every chain from its ``scan_out`` back through scan flops, buffers and inverters, and shift a random pattern through all chains at once in Icarus with ``scan_en`` held as ``shift.sdc`` holds it and every other input at X. Each chain must give back its own ``scan_in`` pattern after exactly its traced length and polarity (SDFH flops have only QN, so a chain of odd length inverts), with no wrong or unknown bit. The cell models are written at run time from the kit's Liberty, with a clock-gate model of the project's own. The simulation has no delays, so it says nothing about hold on the shift paths, which sign-off times in the shift mode, and it cannot see two flops swapped within one chain. On the final netlist of run port-10 it passed with 8 chains of 795 and 796 flops, 6,363 in all, and 2,053 bits compared. Three cases in ``tests/cases/`` (two chain links crossed, a scan input left open, two of a partition's chains crossed at the top) are seen to fail it.
 
+Scan inputs in the functional mode
+----------------------------------
+
+The functional mode holds ``scan_en`` at 0, but the partition's timing views keep their arcs from ``scan_in`` to the scan flops' SI pins, so the top's functional timing reports paths from its ``scan_in`` ports into each partition. Both levels' functional constraints leave the setup of those paths out, and ``make scan-reach`` is the proof. It reads a level's final netlist in OpenSTA (the top with the partition's Liberty view in its four places) and walks forward from every ``scan_in`` port through buffers, inverters and lockup latches. A walk may end only at the SI pin of a scan flop, or at the top at a partition's ``scan_in`` pin, which the partition's own run covers. The SE pin of each such flop, and the ``scan_en`` pin of each such partition, must follow the ``scan_en`` port through buffers and an even number of inverters, and must read 0 with the level's ``func.sdc`` applied as sign-off applies it. A cell counts as a scan flop only if its Liberty next-state function ignores SI while SE is low and D while SE is high. A missing netlist, a cell without Liberty, a design without ``scan_in`` ports or scan flops, and a next-state function that cannot be read all fail the check.
+
+========  =======  =====  =========  ===================================================  ======
+level     run      ports  endpoints  endpoints reached                                    result
+========  =======  =====  =========  ===================================================  ======
+pfu_port  port-10  8      8          SI of each chain's first flop, after 2 to 4 cells    pass
+pfu_top   top-10   36     36         32 partition ``scan_in`` pins and 4 SI pins of top   pass
+                                     flops, after 0 to 7 cells
+========  =======  =====  =========  ===================================================  ======
+
+``make scan-reach-case`` ties the D pin of chain 3's first flop to ``scan_in[3]`` in run port-10's database (``tests/cases/scan_reach_data_pin.tcl``), and the check is seen to fail with one miss at that pin. The check reads connections only and says nothing about timing in the shift mode, which sign-off still times at 200 MHz. Neither netlist contains a latch, so the walk's lockup-latch branch is not exercised by either level.
+
 Weaknesses
 ----------
 
 - The set hashes are not part of the interface. The second-level victim phase copies both from the RTL and fails if its aim misses, while "same set" in R3 and the eviction in R4 still rest on many keys rather than on chosen ones.
 - The second-level victim phase covers 16 of the 256 sets.
 - The R3 limit on walks is loose: it accepts up to 30 where the design makes 17.
-- Throughput with fills inside the measured window is not measured.
+- Throughput with fills inside the measured window is not measured, and fills now go at most one every three cycles a partition.
 - The bench is built with about 120 ``unroll_disable`` pragmas, without which Verilator's C++ does not compile in reasonable time.
