@@ -87,8 +87,9 @@ module pfu_l2_cache
   logic [1:0]   fill_stage_port;
   logic [2:0]   fill_stage_slot;
 
-  // valid flops, one per entry
-  logic [3:0]   valid_bits [256];
+  // valid flops, four a set. A vector, because Yosys reads an array here as a memory with
+  // 3,072 write ports, and sorting out their priority took most of the top's synthesis time
+  logic [1023:0] valid_bits;
   logic [3:0]   compare_valid_bits;
 
   // replacement
@@ -220,7 +221,7 @@ module pfu_l2_cache
   end
 
   // compare
-  assign compare_valid_bits = valid_bits[compare_set];
+  assign compare_valid_bits = valid_bits[4 * compare_set +: 4];
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
@@ -312,11 +313,11 @@ module pfu_l2_cache
     for (int set = 0; set < 256; set++) begin
       for (int way = 0; way < 4; way++) begin
         if (!rst_n || global_clear) begin
-          valid_bits[set][way] <= 1'b0;
+          valid_bits[4 * set + way] <= 1'b0;
         end else if (install_ways[way] && issue_set == 8'(set)) begin
-          valid_bits[set][way] <= 1'b1;
+          valid_bits[4 * set + way] <= 1'b1;
         end else if (drop_ways[way] && compare_set == 8'(set)) begin
-          valid_bits[set][way] <= 1'b0;
+          valid_bits[4 * set + way] <= 1'b0;
         end
       end
     end
