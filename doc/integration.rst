@@ -222,6 +222,8 @@ for the wire alone.
   210 ps of repeated wire and 446 ps of the fill queue's logic before a register (657 ps in the top at
   SS against the 550 ps budget). ``miss_valid`` and ``inv_ready`` had the same shape. The top now
   registers them at its side of the pin, so the top's part of these paths is the wire and a setup time.
+  Each register comes with a rule that keeps its handshake exact (the specification's east edge), and
+  fills now go at most one every three cycles a partition.
 - The out_ready input had 500 ps outside the chip by the specification and 20 ps for the top, while
   the top's port wire and buffers took 57 to 83 ps. Its partition logic (9 gates, 393 ps at SS) now
   has out_ready only as the select of prepared next states at each register, and its budget grows by
