@@ -19,7 +19,8 @@ puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the root net"
 # with both corners loaded the tree builder finds no master for its dummy loads (CTS-0118); built
 # with the slow corner alone and dummy loads, the tree came out no better balanced. Leaf clusters of
 # at most 12 sinks within 30 um took the latest register from 367 to 346 ps at SS on run port-10's
-# placement, and the hold repair below from 1,086 buffers to 685, for 708 clock buffers instead of 701
+# placement, and the hold buffers after the repair below from 2,353 to 2,019, for 708 clock buffers
+# instead of 701
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
   -sink_clustering_size 12 -sink_clustering_max_diameter 30 -dont_use_dummy_load
 repair_clock_nets
