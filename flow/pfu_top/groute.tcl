@@ -36,10 +36,11 @@ foreach partition [instances_of pfu_port] {
 }
 
 # repair against global-route parasitics, route again from scratch, then a second, small repair on
-# the new routes with an incremental route, as in the partition
+# the new routes with an incremental route, as in the partition. With 5 ps of hold margin here, run
+# top-12's routed SRAM chip enables read 0.8 ps short at FF in sign-off, so the margin is 10 ps
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement -max_displacement {60 80}
 optimize_mirroring
 global_route -congestion_iterations 100 -congestion_report_file $reports/groute_congestion_repaired.rpt -verbose
@@ -47,7 +48,7 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/groute_
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement -max_displacement {60 80}
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
 
