@@ -88,6 +88,15 @@ from = ["u_port*.miss_function"]
 to = ["u_miss_arbiter.held_function"]
 reason = "a miss carries only functions 0 to 31, so bits 7:5 are constant 0; the other bits are timed by the view's arcs"
 
+# the functional mode leaves the scan inputs' setup untimed, which makes them asynchronous inputs here;
+# inside each partition they reach only SI pins of scan flops (make scan-reach)
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_port*.scan_in"]
+modes = ["func"]
+reason = "scan_en holds every scan flop's SI deselected in the functional mode, so the chains' inputs do not change the state; the shift mode times them"
+
 # resets, asserted asynchronously and released through the reset synchronisers
 [[crossing]]
 scheme = "reset"
