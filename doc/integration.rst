@@ -86,29 +86,39 @@ Clocks
 
 ``core_clk`` enters ``pfu_top`` at x 201.516 um on the south edge, below the centre column. A trunk of placed buffers in the band's rows reaches each partition's clock pin at the centre of its south edge, and the column's own tree. Each partition's tree is built inside it, and its insertion delay is part of its Liberty view, so the top balances its trunk to the partitions' registers rather than to their pins. ``mgmt_clk`` enters at the north centre and reaches only the management side of the register port. It does not enter the partitions. The two clocks are asynchronous, and every crossing between them is in the register port.
 
-The arrivals of run top-10's final database against run port-10's views, from ``make top-clock-report TOP_CLOCK_STAGE=final`` (rising edge, ps):
+The top balances its trunk against the partition's mean register arrival from its clock pin, which
+the partition's flow writes beside each view (``pfu_port_CORNER.latency``). Six BUFx12 delay buffers,
+the partition tree's own cell, stand ahead of the column's tap, so that the delay scales between the
+corners as the partition's tree does. The arrivals of run top-13's final database against run port-11's
+views, from ``make top-clock-report TOP_CLOCK_STAGE=final`` (rising edge, ps):
 
 =================================================  ===============================  ===============================
 point                                              SS                               FF
 =================================================  ===============================  ===============================
-partition clock pins                               154.0 to 180.7                   102.2 to 123.5
-partition insertion delay, from the views          138.3 to 209.5 (mid 173.9)       80.9 to 123.3 (mid 102.1)
-partition registers (pin and insertion delay)      327.9 to 354.6                   204.3 to 225.6
-top's registers, 3,918                             293.8 to 335.4, skew 41.6        180.9 to 209.4, skew 28.5
+partition clock pins                               151.4 to 162.4                   99.3 to 106.6
+partition insertion delay, mean of its registers   254.6                            160.6
+partition registers (pin and insertion delay)      406.0 to 417.0                   259.9 to 267.2
+top's registers, 3,926                             387.3 to 437.9, skew 50.6        238.6 to 268.3, skew 29.8
 =================================================  ===============================  ===============================
 
-The offset between the levels is the mean arrival of the top's registers that face a partition (198 for each, those reached from its signal pins through logic alone) less the arrival at the partition's registers, which is its clock pin's arrival and the view's mid insertion delay. A negative offset means that the top's registers are clocked first.
+The offset between the levels is the mean arrival of the top's registers that face a partition (180 for
+each, those reached from its signal pins through logic alone) less the arrival at the partition's
+registers. A negative offset means that the top's registers are clocked first.
 
 ===========  ==============  ==============  =========  =========
 partition    clock pin, SS   clock pin, FF   offset SS  offset FF
 ===========  ==============  ==============  =========  =========
-``u_port0``  154.0           102.2           -15.8      -12.0
-``u_port1``  157.3           104.8           -19.5      -15.0
-``u_port2``  180.7           123.5           -42.5      -33.5
-``u_port3``  176.7           119.8           -38.7      -30.3
+``u_port0``  151.4           99.3            +1.6       -6.6
+``u_port1``  153.7           101.5           -2.2       -10.1
+``u_port2``  162.4           106.6           -7.1       -12.3
+``u_port3``  159.8           104.1           -6.2       -11.1
 ===========  ==============  ==============  =========  =========
 
-The east partitions' clock pins are reached 19 to 27 ps after the west ones at SS, which the trunk's placement estimate did not show. Sign-off of run port-10, which times the partition alone from its clock port, gives a mean arrival of 281.8 ps at its registers at SS and 168.0 ps at FF, with 74.2 ps of skew. These are larger than the views' insertion delay, to which the trunk is balanced, and the difference has not been traced. Sign-off of run top-10 gives 311.7 ps and 191.8 ps at the top's registers, with 41.6 ps of skew, as the clock report does.
+Run top-10 had balanced its trunk against views written without wires (138 to 209 ps of clock tree path
+at SS), and the flat run found its column up to 186 ps ahead of ``u_port3``'s registers. Sign-off of
+run port-11, which times the partition alone from its clock port with a driving cell, gives 288.5 ps
+of insertion at SS and 50.8 ps of skew; sign-off of run top-13 gives 404.0 ps at the top's registers
+and 50.6 ps of skew.
 
 Resets
 ------
@@ -306,6 +316,13 @@ Budgets before and after, in ps (minimum / maximum):
      - 0 / 500
      - chain outputs along the north strip
 
+The flat run of runs port-11 and top-13, which carry these budgets, gives every port group's slack for
+each instance at both corners beside the first run's (``runs/flat_timing.rst``). Hold holds at every
+port at both corners (at least +1.0 ps at FF), and setup at FF everywhere (at least +193 ps). At SS,
+70 of the 72 groups meet their budgets. The east-edge inputs of ``u_port3`` miss by 87.7 ps and of
+``u_port0`` by 13.6 ps: the top's part of the worst path is 650 ps against the 550 ps budget, and
+``u_port3`` has nine hold buffers behind the pin, so both sides of that boundary still need work.
+
 The scan inputs reach only the SI pins of scan flops whose SE follows ``scan_en``
 (``make scan-reach-port`` and ``make scan-reach-top``), and the functional mode holds ``scan_en`` at 0,
 so both levels' functional constraints leave their setup out (``set_false_path -setup``). The shift
@@ -320,8 +337,9 @@ Limits of the views
 -------------------
 
 - The SRAMs' timing views are typical only. Their timing carries a 10% derate, so every timing figure here, and the partition's Liberty views, are estimates.
-- The partition's Liberty views are written by ``make port-views`` from its routed database, one corner a session, with the flow's own extraction rather than sign-off's. In run port-10 the flow read the worst hold at -20.4 ps where sign-off read -5.2 ps.
+- The partition's Liberty views are written by ``make port-views`` from its routed database, one corner a session, from the flow's extraction written as a SPEF and read back for that corner, without the clock port's driving cell. ``make handoff`` compares 16 arcs a corner with the partition's own timing of the same paths and found them within 1.2 ps on run port-10's database. The views carry no derate: the top derates their clock-to-output arcs as cell delays, but the partition's 5% on the paths behind its input pins is not in their setup and hold arcs (about 19 ps at SS on ``in_hdr[0]``).
+- Each view has the mean arrival of the partition's registers from its clock pin beside it (``pfu_port_CORNER.latency``), which the top's trunk is balanced against. The views' own clock tree paths give only the earliest and the latest sink.
 - The partition's abstract blocks M1 to M6 over its whole outline, so the top routes over a partition only on M7 and above.
 - ASAP7 has no LVS deck and no antenna rules. Sign-off's lvs traces the GDS's metal to the cells' pins, and no antenna check has anything to judge.
-- The flat timing of run top-10 with port-10 in its four places (``runs/flat_timing.rst``) covers the functional mode only. Shift mode was timed at each level alone.
-- Not run: the top with the north strip, the port buffers and the denser macro straps of its present scripts (run top-11 was stopped at placement), and the rebudget of the ports from the flat run.
+- Flat timing of run top-13 with run port-11 in its four places (``runs/flat_timing.rst``) covers the functional mode only. Shift mode was timed at each level alone.
+- Not run: a second pass of the partition with the 1 um grid halo, and of the top after it; a repair stage on the routed top (three tries stopped in the resizer).

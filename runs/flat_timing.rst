@@ -189,3 +189,198 @@ Where the budgets do not hold
 
 The figures and the worst path of every cell are in ``build/reports/flat_timing.csv``, which the make
 target writes; they are not committed.
+
+After the rebudget
+------------------
+
+``make flat-timing`` timed run top-13's final netlist with run port-11's in its four places, each with
+sign-off's parasitics, in the same way. Both runs carry the new budgets (``doc/integration.rst``), the
+registers at the top's side of the east-edge ready pins, the north port's prepared next states, and the
+trunk balanced against the views' mean insertion delay. No instance was left unlinked (168,566 cells)
+and no driver without parasitics. The budget column gives minimum / maximum::
+
+   slow: setup WNS -87.7 ps TNS -2261.9 ps, hold WNS 14.9 ps TNS 0.0 ps
+   fast: setup WNS 193.0 ps TNS 0.0 ps, hold WNS 1.0 ps TNS 0.0 ps
+   FLAT TIMING FAILED: slow setup -87.7 ps; 2 of 72 port groups with negative slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ports
+     - direction
+     - budget
+     - u_port0
+     - u_port1
+     - u_port2
+     - u_port3
+   * - slow
+     - ``in_*``
+     - input
+     - -20 / 420
+     - +156.8 / +128.8
+     - +157.8 / +126.5
+     - +170.3 / +121.9
+     - +165.9 / +121.2
+   * - slow
+     - ``in_*``
+     - output
+     - 0 / 420
+     - +250.8 / +257.2
+     - +249.7 / +258.1
+     - +240.7 / +266.8
+     - +243.5 / +264.3
+   * - slow
+     - ``rst_n``
+     - input
+     - -20 / 420
+     - +418.5 / +350.9
+     - +467.0 / +307.6
+     - +480.3 / +292.5
+     - +428.2 / +338.0
+   * - slow
+     - ``out_*``
+     - input
+     - -20 / 560
+     - +7.0 / +98.3
+     - +9.6 / +95.4
+     - +17.6 / +87.1
+     - +14.4 / +90.6
+   * - slow
+     - ``out_*``
+     - output
+     - 0 / 520
+     - +158.0 / +143.1
+     - +154.9 / +145.8
+     - +146.5 / +153.9
+     - +150.0 / +150.7
+   * - slow
+     - ``miss_*/fill_*/inv_*/cfg_*``
+     - input
+     - -20 / 550
+     - -13.6 / +290.2
+     - +175.8 / +207.9
+     - +1.8 / +303.4
+     - -87.7 / +393.6
+   * - slow
+     - ``miss_*/fill_*/inv_*/cfg_*``
+     - output
+     - 0 / 550
+     - +244.6 / +226.9
+     - +379.9 / +139.6
+     - +294.2 / +233.8
+     - +168.5 / +349.3
+   * - slow
+     - ``scan_*``
+     - input
+     - -20 / 500
+     - none / +70.7
+     - none / +128.3
+     - none / +231.0
+     - none / +142.9
+   * - slow
+     - ``scan_*``
+     - output
+     - 0 / 500
+     - +90.9 / +130.9
+     - +34.6 / +207.3
+     - +16.3 / +287.9
+     - +28.3 / +216.3
+   * - fast
+     - ``in_*``
+     - input
+     - -20 / 420
+     - +361.9 / +41.3
+     - +362.8 / +40.2
+     - +371.3 / +35.6
+     - +367.5 / +37.7
+   * - fast
+     - ``in_*``
+     - output
+     - 0 / 420
+     - +376.8 / +149.0
+     - +375.4 / +150.3
+     - +370.1 / +155.3
+     - +372.9 / +152.8
+   * - fast
+     - ``rst_n``
+     - input
+     - -20 / 420
+     - +692.4 / +159.8
+     - +723.4 / +131.7
+     - +726.9 / +127.9
+     - +692.0 / +159.5
+   * - fast
+     - ``out_*``
+     - input
+     - -20 / 560
+     - +193.0 / +38.8
+     - +195.3 / +36.2
+     - +200.0 / +31.4
+     - +197.1 / +34.6
+   * - fast
+     - ``out_*``
+     - output
+     - 0 / 520
+     - +310.6 / +70.7
+     - +307.9 / +73.2
+     - +303.0 / +77.8
+     - +306.3 / +74.8
+   * - fast
+     - ``miss_*/fill_*/inv_*/cfg_*``
+     - input
+     - -20 / 550
+     - +427.7 / +113.4
+     - +571.5 / +72.6
+     - +456.5 / +127.4
+     - +393.3 / +183.1
+   * - fast
+     - ``miss_*/fill_*/inv_*/cfg_*``
+     - output
+     - 0 / 550
+     - +541.0 / +132.0
+     - +639.6 / +72.9
+     - +570.4 / +137.3
+     - +498.1 / +200.4
+   * - fast
+     - ``scan_*``
+     - input
+     - -20 / 500
+     - none / +44.9
+     - none / +72.8
+     - none / +118.4
+     - none / +75.4
+   * - fast
+     - ``scan_*``
+     - output
+     - 0 / 500
+     - +264.1 / +65.5
+     - +231.0 / +112.3
+     - +201.6 / +166.1
+     - +228.2 / +113.9
+
+
+Hold holds at every port of every instance at both corners (the lowest is +1.0 ps at FF), and every
+setup figure at FF is at least +193 ps. Of the 72 cells at SS, 70 meet their budget. The ``out_ready``
+input went from -114.6 ps to +7.0 ps at ``u_port0``, the east-edge outputs from -195.3 ps to +168.5 ps at
+``u_port3``, and the scan inputs' setup is no longer a path in the functional mode. ``scan_out`` of
+``u_port2`` went from -23.9 ps to +16.3 ps.
+
+Two cells still miss, both east-edge inputs, from the centre column to the outer partitions:
+
+- ``u_port3``, -87.7 ps at SS, 25 of 144 pins (``inv_pasid`` and ``cfg_wdata``). The worst path leaves
+  ``u_inv_unit.key[15]`` 22 ps after ``u_port3``'s capturing register, spends 650 ps in the top (a
+  SDFHx1 driving five loads, a BUFx2 driving eight, and 300 um of repeated wire) against the 550 ps
+  budget, and then 373 ps inside ``u_port3``, of which 280 ps are nine hold buffers behind the pin.
+  The partition met its own setup budget with those buffers, and its clock tree stage added them for a
+  hold miss of 83 ps at that register that is not yet explained.
+- ``u_port0``, -13.6 ps at SS, 2 pins of ``cfg_wdata``, with 442 ps in the top and 475 ps inside the
+  partition.
+
+The top's own sign-off sees the same paths through the partition's Liberty view at -30.5 ps. The flat
+run reads them 57 ps worse. About 19 ps of that is the partition's 5% derate on the 373 ps inside it,
+which the view's setup arcs do not carry; the rest has not been traced.
+
+The figures and the worst path of every cell, with every pin below zero, are in
+``build/reports/flat_timing.csv`` and ``flat_paths_slow.txt`` / ``flat_paths_fast.txt``, which the make
+target writes; they are not committed.

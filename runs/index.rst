@@ -255,3 +255,47 @@ the standard cells' (taps included), without the macros. The records give the to
      - 0
      - 0 (router and sign-off routing)
      - 4,069 um2 (sign-off, the top's own cells)
+   * - ``pfu_top_closure.rst``
+     - top-12
+     - top-10's RTL and netlist with the top scripts of 15c535f (north strip, port buffers, trunk balanced
+       against the corrected views, left-flavoured taps, scan-input exception) against run port-10's
+       corrected views; a trial
+     - GDS; sign-off of the physical checks only
+     - -26.8 in the flow
+     - -916 in the flow
+     - -0.8 at sign-off (FF, 2 endpoints)
+     - 0
+     - 0 (router)
+     - 66,760 um2 with the macros (flow)
+   * - ``pfu_port_closure.rst``
+     - port-11
+     - RTL of f6d9388 (north port's prepared next states), rebudgeted constraints, 190.89 um die, leaf
+       clusters of 12, extraction read back for each corner
+     - GDS and views; full sign-off, OPEN (25 passed; ir, slack, goals open)
+     - +16.0 in the flow; -2.5 at sign-off (4 endpoints)
+     - -4.0 at sign-off
+     - +0.4 in the flow and at sign-off
+     - 0
+     - 0 (router and sign-off)
+     - 5,167 um2 (sign-off); utilization 52.42%
+   * - ``pfu_top_closure.rst``
+     - top-13
+     - RTL of 082f1bd (east-edge registers, vector valid bits), top scripts of b888ce6 (denser grid, 10 ps
+       hold margin), run port-11's views and layout
+     - GDS; full sign-off (22 passed before the pending list was updated)
+     - -30.5 at sign-off (193 endpoints)
+     - -1,523 at sign-off
+     - -2.4 at sign-off (FF, 2 endpoints)
+     - 0
+     - 0 (router and sign-off)
+     - 4,217 um2 (sign-off, the top's own cells)
+   * - ``pfu_top_closure.rst``
+     - top-14
+     - run top-13's routed database with a repair stage modelled on the partition's
+     - repair stopped three times with a segmentation fault in the resizer; no database
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

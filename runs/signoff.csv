@@ -4,18 +4,18 @@ pfu_port,bench_headers_per_kcycle,4000
 pfu_port,bench_hit_latency_cycles,6
 pfu_port,bench_window_end_ns,4638
 pfu_port,bench_window_start_ns,2638
-pfu_port,cell_area_um2,5026.94
-pfu_port,core_area_um2,13923.3
-pfu_port,die_area_um2,14492.2
-pfu_port,excepted_endpoints,0
-pfu_port,exceptions,2
-pfu_port,hold_slack_ns,-0.005187
+pfu_port,cell_area_um2,5166.63
+pfu_port,core_area_um2,14084.5
+pfu_port,die_area_um2,14658.1
+pfu_port,excepted_endpoints,8
+pfu_port,exceptions,3
+pfu_port,hold_slack_ns,0.000393
 pfu_port,period_ns,1
-pfu_port,power_mw,53.6875
-pfu_port,setup_slack_ns,-0.002383
-pfu_port,synth_cells,29751
-pfu_port,timed_endpoints,27202
-pfu_port,wire_length_um,237791
+pfu_port,power_mw,53.8153
+pfu_port,setup_slack_ns,-0.002483
+pfu_port,synth_cells,31052
+pfu_port,timed_endpoints,27194
+pfu_port,wire_length_um,248281
 pfu_top,bench_cycles,5044
 pfu_top,bench_headers_per_kcycle,4000
 pfu_top,bench_hit_latency_cycles,6

@@ -1,0 +1,127 @@
+pfu_port closure run
+====================
+
+Run port-11 rebuilt the partition from synthesis to GDS and views (``make port-gds port-views``,
+8 threads, ``PORT_BUILD=build/port11``) on the RTL of f6d9388, whose north port takes ``out_ready``
+only as the select of prepared next states, and with the rebudgeted constraints and the flow changes
+below. Every figure is an estimate, as the SRAMs have typical views only.
+
+What changed since run port-10
+------------------------------
+
+- Outline. The die is eight rows taller (76.788 x 190.89 um, 14,658 um2 against the 14,700 um2 that
+  the limits allow), which leaves room under 52% for the closure buffers.
+- Budgets. ``out_ready`` has 560 ps outside (the top's port wire and buffer in the north strip), every
+  input's minimum is -20 ps, and the scan inputs' setup is not timed in the functional mode
+  (``doc/integration.rst``).
+- Clock tree. Leaf clusters of at most 12 sinks within 30 um. On run port-10's placement this took the
+  latest register from 367 to 346 ps at SS and the hold buffers from 2,353 to 2,019. The gated
+  branches were measured there before anything was changed: every clock gate's registers arrived
+  within 0 to 37 ps before the mean of the ungated ones (270 to 306 ps against 307.6 ps at SS), so
+  they were not the cause of the hold buffers. The buffers sit on short paths between registers on
+  different leaves (805 of them ahead of logic, 289 at D pins, 810 in chains), at scan inputs (172)
+  and at the SRAMs' inputs (100), which need 50 ps of hold.
+- Extraction. The routed stages write the extraction and read it back for each corner. With both
+  corners loaded, ``extract_parasitics`` alone left wires out of the timing: on port-10's final
+  database the flow read hold at -20.4 ps where sign-off read -5.2 ps, and with the SPEF read back it
+  read -5.2 ps, as sign-off does, and setup 1.7 ps worse than sign-off. The repair on the routed
+  database now also loads TT, whose hold sign-off checks too, and takes 5 ps margins for the routing
+  that follows it.
+- Views. Each view is written from the SPEF read back for its corner, with the registers' mean clock
+  arrival beside it (``pfu_port_CORNER.latency``). Run port-10's views had been written from
+  ``extract_parasitics`` alone, which left every net's wires out: their clock tree paths read 138 to
+  209 ps at SS where the registers sit 250 ps after the pin, and clock to ``fill_ready`` 395 ps where
+  the partition's own timing gives 561 ps (``make handoff``'s Liberty check).
+
+Results by stage
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - other
+   * - detailed placement
+     - +20.2
+     - 0
+     - not repaired
+     - 7,039 um2 with the macros; routability overflow 74.6 (1.63% of tiles)
+   * - clock tree
+     - +3.4
+     - 0
+     - +3.9
+     - 2,168 hold buffers; the worst hold before repair was 83.2 ps at ``u_ingress.inv_pasid_held[15]``
+   * - global route
+     - -10.8
+     - -35.5
+     - -7.7
+     - no overflow, 310,786 um
+   * - detailed route
+     - -6.6
+     - -11.1
+     - -2.7
+     - 0 violations after 9 passes (11,065, 1,801, 1,325, 208, 89, 31, 30, 30, 0) in 39 minutes
+   * - repair, before routing again
+     - +5.3
+     - 0
+     - +5.0
+     - 79 cells new, resized or moved; slow, typical and fast loaded
+   * - routed again (final)
+     - +16.0
+     - 0
+     - +0.4
+     - 0 violations after 27 passes in 43 minutes, one marker standing through 18 of them; 2,417 hold buffers
+
+With each corner's SPEF read back, the flow's figures after routing lie close to sign-off's: hold +0.4 ps
+against sign-off's +0.4 ps. Setup is the exception: the flow read +16.0 ps at SS where sign-off found
+-2.5 ps on four ``out_ready`` paths, whose registers stand 35 ps ahead of the mean arrival that the
+budget counts from.
+
+Sign-off
+--------
+
+``signoff run signoff/pfu_port.toml -D build=build/port11``::
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/slew/*: nothing fails under the pending row pfu_port:electrical:slew/*: remove the row
+   FAIL  slack        35 of 37 items passed
+           fail pending/hold/*: nothing fails under the pending row pfu_port:slack:hold/*: remove the row
+           fail setup/func/SS: -0.002483 ns (at least 0), out_ready to u_north.out_hdr[174]$_DFFE_PP_/D; 4 of 13339 endpoints miss
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 1.418 % (at most 1), 9.93 mV at clkbuf_leaf_211_core_clk_regs (63.666, 155.25)
+   OPEN  goals        1 of 2 items passed
+           fail utilisation_pct: 52.422 (at most 52)
+   SIGNOFF FAIL pfu_port (not signed off): 24 passed; failed: ir, slack, electrical, record; open: goals
+
+Compared with run port-10, the hold misses at the scan inputs and the slew at the first scan flop
+are gone (sign-off's hold is +0.4 ps and every pin is under 320 ps), the die-area goal passes at
+14,658 um2, mutants catch 26 of 30 and 20 of 20, and drc, lvs, equivalence, gate-level simulation,
+crossings and clocks pass (insertion 288.5 ps, skew 50.8 ps against 74.2 ps in port-10, 37.5 ps of
+clock slew at TT). The bench's power on its workload is 53.8 mW, 43.5 mW of it the SRAMs' figures.
+
+With the rows of ``signoff/pending`` in place, the run with ``--record`` ended
+``SIGNOFF OPEN pfu_port (not signed off): 25 passed; open: ir, slack, goals`` and wrote its figures to
+``runs/signoff.csv``. Three misses are left, each with its row in ``signoff/pending``:
+
+- Setup, 2.5 ps at four ``out_hdr`` registers. ``out_ready`` now passes four cells (an OR2 for the
+  load enable, two buffers for its fan-out of 180, the enable mux) against nine before, but the
+  ``out_hdr`` registers hang on a leaf that arrives 35 ps before the mean clock arrival.
+- IR drop, 1.42% on VDD against 1.0%. The map of sign-off's drop showed 8 to 10 mV only in the row of
+  tiles above the policy macro (x 40 to 76 um, y 150 to 160 um), where a cluster of clock buffers
+  stands, and under 3 mV elsewhere. The core's straps stopped 2 um short of every macro. The grid of
+  this database was built again with 1 um and judged by ``signoff --only ir``: 0.69% and 0.70%. A core
+  M5 pitch of 2.7 um with the 2 um halo left 1.40%. The 1 um halo is in ``flow/pfu_port/pdn.tcl`` for
+  the next run.
+- Utilization, 52.42%. The hold buffers rose from 1,797 in port-10 to 2,417. The -20 ps minimum on
+  every input is part of it, and the clock tree step found 83 ps of hold missing at an east-edge
+  input, which it met with nine buffers (``u_ingress.inv_pasid_held[15]``). Why that register needs
+  so much is not yet known.
+
+The scan shift simulation (``make scan-sim-port``) passed on this netlist: 8 chains, 6,363 flops,
+2,053 bits compared. ``make scan-reach-port`` passed: 8 ports, 8 endpoints, 8 selects held at 0.
+
+Not checked: ASAP7 has no LVS deck and no antenna rules; drc ran the deck on sign-off's sample of
+windows; the SRAMs have typical views and no layout, so their timing, power and drop are estimates.

@@ -1,0 +1,203 @@
+pfu_top closure runs
+====================
+
+Run top-12: the trial of the corrected views and the top's fixes
+----------------------------------------------------------------
+
+Run top-12 took the top from floorplan to GDS (``make top-gds``, 4 threads) with the RTL and netlist of
+run top-10 (the top's RTL before the east-edge registers), against run port-10's routed database with
+its views written again from a SPEF read back for each corner. It tried every change of the top's
+scripts since top-10 that does not need the new RTL: the north strip with ``buffer_ports``, the
+1.08 um M5 straps over the macros, the trunk balanced against the partition's mean register arrival
+with BUFx12 delay buffers, the left-flavoured tap cells and the functional-mode exception on the scan
+inputs.
+
+The views gave the partition's registers a mean arrival of 250.5 ps after its clock pin at SS and
+157.4 ps at FF, where run top-10 had balanced against 173.9 and 102.1 ps. The tree step found the
+column's registers early and balanced them with six buffers::
+
+   cts: partition insertion delay from the views 250.5 ps at slow, 157.4 ps at fast
+   cts: top registers early by slow 136.1 ps, fast 89.6 ps before balancing
+   cts: 6 delay buffers, top registers early by slow 0.7 ps, fast 8.3 ps after balancing
+
+``buffer_ports`` placed 902 input and 848 output buffers, global route ended without overflow, and the
+detailed router converged (8,857, 1,020, 663, 10, 4, 4, 0 violations). The flow's own figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - cell area (um2)
+   * - clock tree
+     - -34.6
+     - -1,017
+     - +4.3
+     - 66,740
+   * - global route
+     - -35.0
+     - -571
+     - +2.5
+     - 66,760
+   * - final
+     - -26.8
+     - -916
+     - -1.9
+     - 66,760
+
+Sign-off of the physical checks (``signoff run signoff/pfu_top.toml -D build=build/top_trial
+--only placement,macros,grid,routing,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals``)
+showed what the new scripts fix and what they leave::
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row pfu_top:electrical:*: remove the row
+   OPEN  slack        38 of 42 items passed
+           fail setup/func/SS: -0.02683 ns (at least 0), u_port3/fill_ready to g_queue[3].u_fill_queue.fill_entry[18]$_DFFE_PP_/D; 143 of 9620 endpoints miss
+           fail output_setup/func/SS: -0.006211 ns (at least 0), u_port2/scan_out[7] to scan_out[23]; 1 of 848 endpoints miss
+           fail hold/func/FF: -0.000829 ns (at least 0), u_l2_cache.issue_valid$_SDFF_PN0_/QN to u_l2_cache.u_tags.u_macro/ce_in; 2 of 9656 endpoints miss
+   FAIL  lvs          7 of 8 items passed
+           fail pending/wells: nothing fails under the pending row pfu_top:lvs:wells: remove the row
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 2.4516 % (at most 2), 17.2 mV at u_walker.u_pointers.u_macro (233.236, 168.048)
+           fail drop/VSS: 2.296 % (at most 2), 16.1 mV at u_port0 (43.386, 115.281)
+
+- The port buffers and the strip cleared every electrical finding of top-10 (1,448 ports without a
+  buffer and 22 slew pins).
+- The wells pass. Sign-off's well check counts a tap only if its master is a tap cell that the top's
+  own database uses, and run top-10's top placed TAPCELL_ASAP7_75t_R while the partition places
+  TAPCELL_ASAP7_75t_L. The partition's 2,600 taps a copy went uncounted, so each copy's 500 n-wells
+  read untied (2,000 in all; the first five printed happened to lie in ``u_port2``). The merged
+  partition cell was compared with port-10's own GDS and is the same, and no top cell or row lies
+  inside a partition. The top now uses the same tap master as the partition.
+- The scan inputs no longer appear in the functional mode's setup, and the worst setup path is
+  ``fill_ready`` into the fill queue, which the new RTL registers at the pin.
+- The drop at the directory-pointer table fell from 2.76% to 2.45% with the 1.08 um M5 straps and
+  still missed. The cells beside the macro read under 2 mV of drop, so the loss lay between the
+  macro's pins and the M7 straps: its 8.4 um width often holds no VDD strap of the 10.8 um M7 pitch,
+  and the current ran sideways in M6. The grid of run top-12's database was built again three ways and
+  judged by ``signoff --only ir``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - M7 at 10.8 um, M8 at 25 um (run top-12)
+     - 2.45% at the pointer table
+     - 2.30% at u_port0
+   * - M7 at 5.4 um
+     - 1.62% at u_port0
+     - 1.71% at u_port0
+   * - M7 at 5.4 um, M8 at 12.5 um, M6 at 2.16 um over the macros
+     - 1.24%
+     - 1.31%
+
+The third grid is in ``flow/pfu_top/pdn.tcl``. The SRAM chip-enable hold miss of 0.8 ps followed a
+5 ps hold margin at global route, now 10 ps.
+
+Not run on top-12: DRC and the function checks, and flat timing, since its RTL is not the one that
+lands.
+
+Run top-13: the top with the new RTL and the partition of run port-11
+---------------------------------------------------------------------
+
+Run top-13 took the top from its synthesized netlist to GDS (``make top-gds``, 6 threads) on the RTL of
+f6d9388 and 082f1bd (registers at the top's side of the east-edge ready pins, the second-level valid
+bits in a vector), with the grid of ``flow/pfu_top/pdn.tcl`` above and a hold margin of 10 ps at global
+route. Synthesis took 1 minute 40 s. So that the top could start before the partition's repair stage
+ended, its floorplan, placement, tree and routing read views written from run port-11's detailed-route
+database; run port-11's final views replaced them before the finish stage and sign-off, and the GDS
+holds run port-11's final layout. The two sets' mean insertion delays differ by 0.8 ps at SS
+(255.4 and 254.6 ps).
+
+The die is 412.032 x 217.92 um (89,790 um2 against the 90,000 um2 allowed). ``buffer_ports`` placed 901
+input and 848 output buffers. The trunk balance::
+
+   cts: partition insertion delay from the views 255.4 ps at slow, 160.7 ps at fast
+   cts: top registers early by slow 135.1 ps, fast 90.2 ps before balancing
+   cts: 6 delay buffers, top registers early by slow -0.3 ps, fast 8.9 ps after balancing
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - cell area (um2)
+   * - clock tree
+     - -7.3
+     - -47
+     - +2.6
+     - 67,359
+   * - global route
+     - -20.6
+     - -904
+     - +6.7
+     - 67,410
+   * - detailed route
+     - -27.1
+     - -1,504
+     - +5.0
+     - 67,410
+   * - final
+     - -30.5
+     - -1,523
+     - +5.0
+     - 67,410
+
+The detailed router converged in five passes (9,460, 1,041, 518, 7, 0). ``make top-clock-report
+TOP_CLOCK_STAGE=final`` against run port-11's views gives the offset between the levels: the top's
+facing registers stand 6.2 to 7.1 ps before the east partitions' registers and 1.6 ps after to 2.2 ps
+before the west ones at SS, and 6.6 to 12.3 ps before them at FF, where run top-10 read 16 to 43 ps
+on views that had no wires and was in fact up to 186 ps apart.
+
+Sign-off
+--------
+
+``signoff run signoff/pfu_top.toml -D build=build/top13 -D port_build=build/port11``, before the
+pending list was brought up to date::
+
+   OPEN  slack        39 of 42 items passed
+           fail setup/func/SS: -0.030538 ns (at least 0), u_inv_unit.key[15]$_DFFE_PP_/QN to u_port3/inv_pasid[15]; 193 of 9636 endpoints miss, by 1.523 ns in all
+           fail hold/func/FF: -0.002362 ns (at least 0), inv_data[20] to u_inv_unit.key[8]$_DFFE_PP_/D; 2 of 9672 endpoints miss
+   FAIL  crossings    5 of 6 items passed
+           fail unlisted/func: 32 crossings with no [[crossing]] entry: scan_in[31] (asynchronous) to u_port3.scan_in[7] (core_clk)
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 61.361 ps (at most 60), u_reg_core.fault_count[13]$_SDFF_PP0_/CLK; 2 of 4016 pins over
+   OPEN  levels       0 of 1 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF FAIL pfu_top (not signed off): 22 passed; failed: crossings, ir, lvs, clocks, electrical, record; open: slack, levels
+
+The failures of electrical, lvs and ir are only their pending rows from run top-10, which no longer
+fail: every port has its buffer and every slew is within Liberty's, the wells pass, and the drop is
+1.93% against 2.0% (the partition's own run adds 1.42%, see ``runs/pfu_port_closure.rst``). DRC,
+routing, macros, equivalence, the bench on the RTL and both netlists, coverage, mutants (29 of 30 and
+17 of 20) and the die-area goal pass. The setup exception on the scan inputs makes them asynchronous
+inputs for the crossings check, which now lists them as static in the functional mode with the reason
+of ``make scan-reach``. The clock report of sign-off gives 404.0 ps of insertion to the top's registers
+at SS and 50.6 ps of skew.
+
+Left open:
+
+- Setup, -30.5 ps at SS on 193 endpoints. The worst are the long east-edge inputs from the column to
+  ``u_port3`` and ``u_port0`` (``inv_pasid``, ``cfg_wdata``; flat timing reads them at -87.7 and
+  -13.6 ps, ``runs/flat_timing.rst``), and the second-level compare into the walker at -27 ps.
+- Hold, -2.4 ps at FF on two invalidation inputs from the top's port.
+- Clock slew, 61.4 ps at TT against 60 ps on one leaf.
+- levels, since the partition is open.
+
+A repair stage on the routed top, modelled on the partition's (extraction read back for each corner,
+repair, legalisation of the new cells, every signal wire routed again), was tried three times on run
+top-13's database as run top-14. Each time the first setup repair stopped with a segmentation fault in
+OpenROAD's resizer (``grt::GlobalRouter::getPinGridPositions`` from
+``rsz::Resizer::makeBufferedNetGroute``, and once ``addDirtyNet`` from ``swapMaster``), with the routing
+layers set after the repair, with the placement estimate selected and with the database's guides
+cleared. The stage is not in the flow.
+
+The scan shift simulation, ``make scan-reach-top`` and the SLVT share ran on this netlist (README).
+Not run: the repair stage above, and a second pass of the whole top with the partition's grid and
+hold fixes.
