@@ -104,7 +104,7 @@ A second reading of the plan found five more faults. Their fixes are rules of th
 Review of the port budgets
 --------------------------
 
-The partition's budget sheet (``doc/integration.rst``, "Partition budgets") changes the architecture at the boundary between the levels, so it was reviewed before the runs that use it, from the requirements, the specification and the first flat run's table and worst paths alone. The review found the faults below. Where a fix is to be shown by the next flat run, the covering run is the flat timing of runs port-11 and top-11.
+The partition's budget sheet (``doc/integration.rst``, "Partition budgets") changes the architecture at the boundary between the levels, so it was reviewed before the runs that use it, from the requirements, the specification and the first flat run's table and worst paths alone. The review found the faults below. Where a fix is to be shown by the next flat run, the covering run is the flat timing of runs port-11 and top-13.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,7 @@ The partition's budget sheet (``doc/integration.rst``, "Partition budgets") chan
      - The flat run times the top's ports from the mean arrival of every register in the flat design, a register of ``u_port1`` at 443.1 ps at SS, while ``u_port0``'s registers sit at 391.9 ps. The outside part of ``out_ready`` then reads 634.7 ps for ``u_port0`` (605.3 for ``u_port1``) against the new 560 ps, which would still miss by 74.7 ps.
      - high
      - The offset comes from the trunk, which was balanced against views without wires. With the trunk balanced against the partition's mean register arrival, the top's registers and each partition's registers arrive together within the residual of the balance, so the flat reference and each partition's own mean coincide. ``out_ready`` reaches the north port's registers only as the select of prepared next states.
-     - Flat timing of port-11 and top-11, ``out_*`` input, every instance, at SS. ``make top-clock-report`` for the residual.
+     - Flat timing of port-11 and top-13, ``out_*`` input, every instance, at SS. ``make top-clock-report`` for the residual.
    * - B2, registered ready signals and their handshakes
      - A plain register of ``fill_ready`` reads high in the cycle after a fill is taken, so a second fill would be offered and lost, and when ready rises a fill would go twice. A registered ``miss_valid`` pairs with the next miss's fields, and ``inv_ready`` can lose or repeat an invalidation.
      - high
@@ -129,27 +129,27 @@ The partition's budget sheet (``doc/integration.rst``, "Partition budgets") chan
      - ``u_port2``'s ``scan_out[6]`` and ``scan_out[7]`` miss by 23.9 and 20.4 ps at SS in the flat run, and the sheet keeps their budget without a fix.
      - high
      - Both the launching register and the flat reference are partition registers, so the miss is the spread between partitions' clocks plus 192 ps of unbuffered wire along the north margin. The north strip now holds the port buffers for these wires. If the next flat run still shows a miss, the functional mode gets a setup exception on ``scan_out`` with the reason that chain outputs are sampled only in shift.
-     - Flat timing of port-11 and top-11, ``scan_*`` output.
+     - Flat timing of port-11 and top-13, ``scan_*`` output.
    * - B4, room for the out_ready logic
      - With 560 ps outside, 385.5 ps is left inside at SS, and the old structure took 403 to 439 ps in the partition.
      - medium
      - The north port's registers take ``out_ready`` as a select only. Synthesis gives 3 to 5 cells after the pin, against 9 before.
-     - Sign-off of port-11, setup at SS; flat timing of port-11 and top-11.
+     - Sign-off of port-11, setup at SS; flat timing of port-11 and top-13.
    * - B5, configuration inputs of u_port3
      - ``cfg_wdata[13]`` spends 623.6 ps in the top on its way to ``u_port3`` (a hold buffer and five repeaters over the column's north end, the band and the channel). With the trunk balanced it keeps about 10 to 23 ps.
      - medium
      - No RTL change yet. The top's repair after the tree and after global route sees the path, and the budget stays at 550 ps. If the next flat run leaves it under 10 ps, the configuration channel gets a register at the column's south end, where ``cfg_ack`` absorbs the cycle.
-     - Flat timing of port-11 and top-11, east inputs of ``u_port3``.
+     - Flat timing of port-11 and top-13, east inputs of ``u_port3``.
    * - B6, the -20 ps hold minimum
      - The FF offsets of 55.7 to 78.0 ps in the flat run are between partitions, not between the top and a partition, and the four clock pins spread 33.1 ps from the earliest to the latest arrival at FF. Not every input's margin is shown to cover its instance.
      - medium
      - The -20 ps minimum is what the partition repairs on its own side. The top repairs the rest in its south strip against its own timing with the corrected views. The next flat run gives each group's hold slack per instance at FF.
-     - Flat timing of port-11 and top-11, every input group at FF.
+     - Flat timing of port-11 and top-13, every input group at FF.
    * - B7, output checks in the flat run
      - The flat run times outputs to the top's ports against the reference register's late arrival for setup and its early arrival for hold, which is optimistic by up to 59.6 ps at SS and 35.0 ps at FF while the partitions' clocks stand apart.
      - medium
      - This is how the constraints' reference pin is defined at both levels and in sign-off, so the flat run keeps it. Once the trunk is balanced the reference register's arrival and each partition's registers agree within the balance's residual, which the clock report gives.
-     - ``make top-clock-report`` on top-11 at both corners.
+     - ``make top-clock-report`` on top-13 at both corners.
    * - B8, slew at the first scan flop
      - ``u_replay.entry_function[50]/SI`` sees 329.6 ps of slew at SS from one unbuffered 30.8 fF net, against Liberty's 320 ps, and its setup time grows to 52.3 ps.
      - medium
@@ -159,9 +159,11 @@ The partition's budget sheet (``doc/integration.rst``, "Partition budgets") chan
      - The column's clock moves about 100 ps later at SS, and the sheet does not say what that does to the top's own port paths.
      - medium
      - The top's port budgets count from the mean arrival at its own registers, which moves with the column, so the top's port paths keep their budgets. The sign-off of the top times them.
-     - Sign-off of top-11, slack.
+     - Sign-off of top-13, slack.
    * - B10, figures of the sheet
      - The worst east output was given as ``u_port0`` at -194.9 ps (``u_port3`` is -195.3), and the east-input row gave ``u_port1``'s and ``u_port2``'s figures for ``u_port3``.
      - low
      - Corrected in the sheet.
      - None needed.
+
+The covering runs gave the following. B1: ``out_ready`` meets its budget at every instance, +7.0 to +17.6 ps at SS in the flat run. B2: the bench passes all twelve runs with the new assertions. B3: ``scan_out`` meets its budget, +16.3 ps at ``u_port2``, with no exception. B4: the partition's own sign-off misses by 2.5 ps at four ``out_hdr`` registers, which stand on a leaf 35 ps ahead of the mean arrival. B5: the east-edge inputs of ``u_port3`` miss by 87.7 ps and those of ``u_port0`` by 13.6 ps in the flat run; this finding stands open (``runs/flat_timing.rst``). B6: hold holds at every port of every instance at FF, by at least 1.0 ps. B7: the clock report puts the top's facing registers 12.3 ps early to 1.6 ps late against each partition's registers. B8: no pin of the partition exceeds Liberty's slew. B9: in the top's own sign-off its outputs meet their budgets and its setup misses lie on internal and partition-boundary paths, but two invalidation inputs miss hold by 2.4 ps at FF.

@@ -331,7 +331,100 @@ mode still times them at 200 MHz, and their hold stays checked in both modes.
 Hand-off views
 --------------
 
-``make handoff`` writes the views for integration into ``build/handoff``: the GDS, the LEF abstract, Liberty at three corners, the netlists, SPEF at two corners, the SDC of each mode, the budget table and the flat timing reports.
+``make handoff`` writes the views for integration into ``build/handoff`` from the final databases of both levels: the GDS of the partition alone and of the merged top, both levels' LEF abstracts, the partition's Liberty at slow, typical and fast with its mean insertion delay at each, both netlists, SPEF of both levels at both corners (one corner a session), the SDC of each mode of each level, the partition's budget table generated from ``signoff/pfu_port.toml``, and the flat timing reports at both corners with the worst path of each port group and instance. A manifest gives each file's size and SHA-256. The target fails when any file cannot be written or is empty, and ``make handoff-bad-case`` shows four such failures. On runs port-11 and top-13 it wrote 27 files in 2 minutes 16 s. The SDC files source the sign-off tool's ``sdc.tcl`` for their mean-arrival reference, which is not part of the hand-off.
+
+The hand-off also times a few arcs of the partition's Liberty against the same paths on the partition's final database at that corner, with its extracted wires and the SDC as the views read it (no input driver, no derate). Rising and falling transitions, on run port-11 (``build/handoff/liberty_check.rst`` has TT and the derated figures too):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - corner
+     - view (ps)
+     - own run (ps)
+     - view less own (ps)
+   * - core_clk to fill_ready
+     - slow
+     - 478.1 / 478.2
+     - 479.0 / 479.0
+     - -0.9 / -0.8
+   * - core_clk to out_valid
+     - slow
+     - 526.8 / 529.1
+     - 527.3 / 529.6
+     - -0.5 / -0.5
+   * - setup at in_hdr[0]
+     - slow
+     - -34.7 / -19.1
+     - -34.6 / -19.0
+     - +0.0 / +0.0
+   * - hold at in_hdr[0]
+     - slow
+     - 68.7 / 59.8
+     - 68.8 / 59.8
+     - -0.1 / -0.1
+   * - setup at out_ready
+     - slow
+     - 67.5 / 98.1
+     - 67.4 / 98.4
+     - +0.1 / -0.3
+   * - hold at out_ready
+     - slow
+     - 119.1 / 105.7
+     - 119.1 / 105.8
+     - -0.1 / -0.1
+   * - setup at fill_valid
+     - slow
+     - -0.7 / 6.8
+     - -1.2 / 6.4
+     - +0.5 / +0.4
+   * - hold at fill_valid
+     - slow
+     - 71.3 / 54.6
+     - 71.4 / 54.6
+     - -0.1 / +0.0
+   * - core_clk to fill_ready
+     - fast
+     - 286.2 / 289.9
+     - 287.1 / 290.7
+     - -0.9 / -0.8
+   * - core_clk to out_valid
+     - fast
+     - 300.6 / 300.9
+     - 301.2 / 301.4
+     - -0.6 / -0.5
+   * - setup at in_hdr[0]
+     - fast
+     - -52.6 / -52.0
+     - -52.6 / -52.0
+     - +0.0 / +0.0
+   * - hold at in_hdr[0]
+     - fast
+     - 70.5 / 76.3
+     - 70.6 / 76.3
+     - +0.0 / +0.0
+   * - setup at out_ready
+     - fast
+     - 20.4 / 52.3
+     - 20.4 / 52.3
+     - -0.1 / +0.0
+   * - hold at out_ready
+     - fast
+     - 88.4 / 91.8
+     - 88.5 / 91.7
+     - -0.1 / +0.0
+   * - setup at fill_valid
+     - fast
+     - -35.5 / -35.2
+     - -35.4 / -35.1
+     - -0.1 / -0.1
+   * - hold at fill_valid
+     - fast
+     - 75.9 / 70.5
+     - 75.9 / 70.5
+     - +0.0 / +0.0
+
+All 48 arcs agree within 1.0 ps. On run port-10's first views, written without wires, the same check found clock to ``fill_ready`` 166 ps short at SS.
 
 Limits of the views
 -------------------

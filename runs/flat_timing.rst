@@ -372,8 +372,9 @@ Two cells still miss, both east-edge inputs, from the centre column to the outer
   ``u_inv_unit.key[15]`` 22 ps after ``u_port3``'s capturing register, spends 650 ps in the top (a
   SDFHx1 driving five loads, a BUFx2 driving eight, and 300 um of repeated wire) against the 550 ps
   budget, and then 373 ps inside ``u_port3``, of which 280 ps are nine hold buffers behind the pin.
-  The partition met its own setup budget with those buffers, and its clock tree stage added them for a
-  hold miss of 83 ps at that register that is not yet explained.
+  The partition met its own setup budget with those buffers. Its clock tree stage added them for a hold
+  miss of 83 ps at that register, whose leaf buffer (``clkbuf_leaf_250``) took 59 ps at FF against about
+  20 ps elsewhere and left it 69 ps after the mean arrival.
 - ``u_port0``, -13.6 ps at SS, 2 pins of ``cfg_wdata``, with 442 ps in the top and 475 ps inside the
   partition.
 

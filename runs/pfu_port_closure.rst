@@ -117,8 +117,10 @@ With the rows of ``signoff/pending`` in place, the run with ``--record`` ended
   the next run.
 - Utilization, 52.42%. The hold buffers rose from 1,797 in port-10 to 2,417. The -20 ps minimum on
   every input is part of it, and the clock tree step found 83 ps of hold missing at an east-edge
-  input, which it met with nine buffers (``u_ingress.inv_pasid_held[15]``). Why that register needs
-  so much is not yet known.
+  input, which it met with nine buffers (``u_ingress.inv_pasid_held[15]``). That register's leaf,
+  ``clkbuf_leaf_250``, took 59 ps at FF against about 20 ps for the others, so the registers on it stood
+  69 ps after the mean arrival that the -20 ps budget counts from. The leaf's placement and load are
+  the next thing to look at in the tree.
 
 The scan shift simulation (``make scan-sim-port``) passed on this netlist: 8 chains, 6,363 flops,
 2,053 bits compared. ``make scan-reach-port`` passed: 8 ports, 8 endpoints, 8 selects held at 0.
