@@ -160,13 +160,18 @@ The top's M7 straps land on the partitions' M6 straps, and the top's own M5 and 
 The measured drops, from sign-off on each level and their sum from ``make ir-split`` (``build/reports/ir_split.txt``):
 
 ====  ==================  ================  ======  =====
-rail  pfu_port (port-10)  pfu_top (top-10)  sum     limit
+rail  pfu_port (port-11)  pfu_top (top-13)  sum     limit
 ====  ==================  ================  ======  =====
-VDD   0.789%              2.763%            3.552%  3%
-VSS   0.889%              2.601%            3.490%  3%
+VDD   1.418%              1.587%            3.005%  3%
+VSS   0.690%              1.928%            2.618%  3%
 ====  ==================  ================  ======  =====
 
-The partition meets its 1.0%. The top's drop peaks at the directory-pointer table (19.3 mV on VDD), whose M5 straps were 2.16 um apart in run top-10. The scripts now give 1.08 um over the top's macros, which no finished run has used. The sum adds two separate analyses, and the top's analysis takes each partition as one load at the power of the partition's own sign-off run. No analysis of both grids together was run.
+The top meets its 2.0% with M7 straps at 5.4 um, M8 at 12.5 um and M6 straps over its macros. The
+partition misses its 1.0% on VDD in the rows along the policy macro's north edge, where the core's
+straps stopped 2 um short of the macro. With 1 um, as the scripts now have it, run port-11's database
+read 0.70%, which would bring the VDD sum to 2.29%; no finished run has that grid yet. The sum adds two
+separate analyses, and the top's analysis takes each partition as one load at the power of the
+partition's own sign-off run. No analysis of both grids together was run.
 
 Macros
 ------

@@ -133,7 +133,7 @@ Four-state simulation
 Scan shift simulation
 ---------------------
 
-``make scan-sim-port`` and ``make scan-sim-top`` read a level's final netlist (the top's with the partition's netlist in its four places), trace every chain from its ``scan_out`` back through scan flops, buffers and inverters, and shift a random pattern through all chains at once in Icarus with ``scan_en`` held as ``shift.sdc`` holds it and every other input at X. Each chain must give back its own ``scan_in`` pattern after exactly its traced length and polarity (SDFH flops have only QN, so a chain of odd length inverts), with no wrong or unknown bit. The cell models are written at run time from the kit's Liberty, with a clock-gate model of the project's own. The simulation has no delays, so it says nothing about hold on the shift paths, which sign-off times in the shift mode, and it cannot see two flops swapped within one chain. On the final netlist of run port-10 it passed with 8 chains of 795 and 796 flops, 6,363 in all, and 2,053 bits compared. Three cases in ``tests/cases/`` (two chain links crossed, a scan input left open, two of a partition's chains crossed at the top) are seen to fail it.
+``make scan-sim-port`` and ``make scan-sim-top`` read a level's final netlist (the top's with the partition's netlist in its four places), trace every chain from its ``scan_out`` back through scan flops, buffers and inverters, and shift a random pattern through all chains at once in Icarus with ``scan_en`` held as ``shift.sdc`` holds it and every other input at X. Each chain must give back its own ``scan_in`` pattern after exactly its traced length and polarity (SDFH flops have only QN, so a chain of odd length inverts), with no wrong or unknown bit. The cell models are written at run time from the kit's Liberty, with a clock-gate model of the project's own. The simulation has no delays, so it says nothing about hold on the shift paths, which sign-off times in the shift mode, and it cannot see two flops swapped within one chain. On the final netlist of run port-10 it passed with 8 chains of 795 and 796 flops, 6,363 in all, and 2,053 bits compared. On runs port-11 and top-13 it passed with the same 8 chains and with 36 chains, 29,456 flops and 26,776 bits compared at the top. Three cases in ``tests/cases/`` (two chain links crossed, a scan input left open, two of a partition's chains crossed at the top) are seen to fail it.
 
 Scan inputs in the functional mode
 ----------------------------------

@@ -174,12 +174,18 @@ pending list was brought up to date::
 
 The failures of electrical, lvs and ir are only their pending rows from run top-10, which no longer
 fail: every port has its buffer and every slew is within Liberty's, the wells pass, and the drop is
-1.93% against 2.0% (the partition's own run adds 1.42%, see ``runs/pfu_port_closure.rst``). DRC,
+1.93% against 2.0%. DRC,
 routing, macros, equivalence, the bench on the RTL and both netlists, coverage, mutants (29 of 30 and
 17 of 20) and the die-area goal pass. The setup exception on the scan inputs makes them asynchronous
 inputs for the crossings check, which now lists them as static in the functional mode with the reason
 of ``make scan-reach``. The clock report of sign-off gives 404.0 ps of insertion to the top's registers
 at SS and 50.6 ps of skew.
+
+With the pending list brought up to date and the scan inputs listed under ``[[crossing]]``, the run
+with ``--record`` ended ``SIGNOFF OPEN pfu_top (not signed off): 26 passed; open: slack, clocks, levels``
+and wrote its figures to ``runs/signoff.csv``: drop 1.59% (VDD) and 1.93% (VSS), coverage 99.83% of
+lines and 99.80% of branches, mutants 29 of 30 and 17 of 20. ``make ir-split`` adds run port-11's
+drops: 3.005% on VDD against 3%, and 2.618% on VSS.
 
 Left open:
 

@@ -21,16 +21,16 @@ pfu_top,bench_headers_per_kcycle,4000
 pfu_top,bench_hit_latency_cycles,6
 pfu_top,bench_window_end_ns,4638
 pfu_top,bench_window_start_ns,2638
-pfu_top,cell_area_um2,4068.93
-pfu_top,core_area_um2,87533.8
-pfu_top,die_area_um2,88919.8
-pfu_top,excepted_endpoints,344
-pfu_top,exceptions,14
-pfu_top,hold_slack_ns,-0.031853
+pfu_top,cell_area_um2,4217.4
+pfu_top,core_area_um2,88419.1
+pfu_top,die_area_um2,89790
+pfu_top,excepted_endpoints,380
+pfu_top,exceptions,15
+pfu_top,hold_slack_ns,-0.002362
 pfu_top,max_delays_ns,1
 pfu_top,period_ns,1
-pfu_top,power_mw,265.981
-pfu_top,setup_slack_ns,-0.054087
-pfu_top,synth_cells,27283
-pfu_top,timed_endpoints,21016
-pfu_top,wire_length_um,367490
+pfu_top,power_mw,266.506
+pfu_top,setup_slack_ns,-0.030538
+pfu_top,synth_cells,26368
+pfu_top,timed_endpoints,20980
+pfu_top,wire_length_um,360462
