@@ -156,7 +156,9 @@ second-level cache     1,024 entries, 4 ways by 256 sets. Tags in one 256x128 ma
                        port 2, function 8 and PASID 20 bits, valid and one spare), entries in four
                        256x64 macros (one a way, only the hit way's macro enabled, a cycle after the
                        tag read). Valid flops beside the tag macro let a global invalidation clear
-                       every entry in one cycle.
+                       every entry in one cycle. The compare stage reads its set's four valid bits
+                       from a register loaded at the issue stage with the value that the set's flops
+                       take at the same edge, so the 256-way select lies off the compare path.
 walker                 eight walks outstanding. The directory pointer for {port, function 4:0} comes
                        from the 128x64 two-port table. A walk reads the PASID directory entry and then
                        the PASID table entry over AXI4, one 8-byte beat each, with the walk number as ID.

@@ -46,7 +46,10 @@ set offsets [reference_offsets core_clk]
 set setup_margin [expr {20.0 + [dict get $offsets slow]}]
 set hold_margin [expr {10.0 + [dict get $offsets fast]}]
 puts [format "groute: setup margin %.1f ps, hold margin %.1f ps" $setup_margin $hold_margin]
-repair_design
+# Slew is repaired here to 80% of Liberty's limit: on runs top-16 and top-17, nets of 33 to 73 loads that
+# met the limit at global route went 5 to 19% over it once routed (up to 381 ps against 320), after the
+# last stage at which the resizer may buffer
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement {60 80}

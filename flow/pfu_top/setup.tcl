@@ -47,10 +47,16 @@ if {[file extension $stage_input] eq ".v"} {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 # the scan enable is static in functional mode and settles over a 5 ns shift period, where sign-off
-# times it; the flow keeps it free so that shift paths get hold repair, and skips its setup here
+# times it; the flow keeps it free so that shift paths get hold repair, and skips its setup here.
+# The partitions' setup arcs are written without the partition's own 5% variation on the path behind the
+# pin and on its capturing clock, which flat timing applies: on run top-10 flat timing read u_port3's
+# east-edge inputs 57 ps worse than the top's own timing through the views, about 19 ps of it that
+# variation on the 373 ps inside the partition. The flow (not sign-off) therefore asks 15% more of every
+# setup arc of a partition view, which grows with the path behind the pin.
 proc read_constraints {} {
   read_sdc $::env(PROJECT_DIR)/constraints/pfu_top/func.sdc
   set_false_path -setup -from [get_ports scan_en]
+  set_timing_derate -late 1.15 -cell_check [get_lib_cells */pfu_port]
 }
 read_constraints
 

@@ -220,8 +220,34 @@ module pfu_l2_cache
     compare_entry <= issue_entry;
   end
 
-  // compare
-  assign compare_valid_bits = valid_bits[4 * compare_set +: 4];
+  // compare. The compare stage's four valid bits are a register of their own, loaded with the value that
+  // the issue stage's set will hold after this edge: the valid flops' own update rule below, applied to
+  // issue_set. compare_valid_bits therefore always equals valid_bits[4 * compare_set +: 4] (asserted
+  // below), one cycle as before, without the 256-way select behind compare_set on the compare path,
+  // where the top's sign-off report put its worst setup paths
+  logic [3:0] issue_valid_bits;
+
+  always_comb begin
+    for (int way = 0; way < 4; way++) begin
+      if (global_clear) begin
+        issue_valid_bits[way] = 1'b0;
+      end else if (install_ways[way]) begin
+        issue_valid_bits[way] = 1'b1;
+      end else if (drop_ways[way] && compare_set == issue_set) begin
+        issue_valid_bits[way] = 1'b0;
+      end else begin
+        issue_valid_bits[way] = valid_bits[4 * issue_set + way];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_valid_bits <= 4'd0;
+    end else begin
+      compare_valid_bits <= issue_valid_bits;
+    end
+  end
 
   always_comb begin
     for (int way = 0; way < 4; way++) begin
@@ -413,6 +439,9 @@ module pfu_l2_cache
   assign clear_done = clear_busy && clear_reads_done && !issue_rmw && !compare_rmw;
 
   assign idle = !issue_valid && !compare_valid && !entry_valid && !fill_stage_valid;
+
+  // the compare stage's valid bits are those of its set in the flops
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) compare_valid_bits == valid_bits[4 * compare_set +: 4]);
 
   // a clear starts only once the lookups ahead of it have left
   assert property (@(posedge clk) disable iff (!rst_n || !reset_done) !clear_start || (idle && !clear_busy));
