@@ -13,8 +13,11 @@ file mkdir $reports
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_iterations 50 -verbose
+# The resizer estimates each net that it changes from the source named here, and keeps the extracted
+# parasitics for the rest. With the placement estimate (no detours, no vias), run top-16's repair read
+# -3.6 ps where the same cells, routed again, gave -42.3 ps; the global route of this session comes closer
 proc load_routed_parasitics {spef} {
-  estimate_parasitics -placement
+  estimate_parasitics -global_routing
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $spef
   foreach corner {slow fast} {
