@@ -127,6 +127,13 @@ if {![llength $leaves]} {
 # above the nearest leaf, so that it arrives with that leaf's flops, as in the partition. Hung on the
 # leaf net itself, as in run top-13, the leaf that also clocked u_reg_core.fault_count reached 61.4 ps
 # of clock slew at TT in sign-off, where 60 is allowed
+# The second-level tag macro launches the compare: from its read data through the 30-bit key compare
+# to the walker's start and the valid flops it was the worst setup path of the top's placement once the
+# valid bits left that path (-0.9 ps with ideal clocks, 240 ps of it the macro's read), while its own
+# inputs come straight from the issue stage's registers. Its buffer is therefore driven from the tree
+# two levels of buffers above the nearest leaf, so that it reads earlier; the report below gives its
+# arrival against the registers'
+set ::early_sram_clocks {u_l2_cache.u_tags.u_macro 2}
 set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
 foreach iterm $sram_clock_pins {
@@ -145,6 +152,21 @@ foreach iterm $sram_clock_pins {
     }
   }
   set parent [[[$best getInst] findITerm A] getNet]
+  set name [[$iterm getInst] getName]
+  if {[dict exists $::early_sram_clocks $name]} {
+    for {set level 0} {$level < [dict get $::early_sram_clocks $name]} {incr level} {
+      set above "NULL"
+      foreach driver [$parent getITerms] {
+        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+          set above [[[$driver getInst] findITerm A] getNet]
+        }
+      }
+      if {$above eq "NULL"} {
+        error "cts: no buffer drives [$parent getName], $level levels above the leaf of $name"
+      }
+      set parent $above
+    }
+  }
   set buffer [odb::dbInst_create $block $sram_buffer_master "cts_sram_buffer_$index"]
   set output [odb::dbNet_create $block "cts_sram_clock_$index"]
   $output setSigType CLOCK
@@ -249,6 +271,7 @@ report_clock_latency > $reports/cts_latency.rpt
 report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $reports/cts_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_checks -corner slow -path_delay max -from [get_pins u_l2_cache.u_tags.u_macro/clk] -format full_clock_expanded > $reports/cts_tag_macro.rpt
 sta::redirect_file_begin $reports/cts_cells.rpt
 report_cell_usage -verbose
 sta::redirect_file_end
