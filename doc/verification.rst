@@ -8,7 +8,7 @@ Checks
 
 Every outbound header is compared bit for bit with the result that the interface manual gives for it. A 32-bit serial number in header bits 131:100 ties each outbound header to its inbound one, so a lost, duplicated or altered header fails at once. The bench also checks the ordering rules, the completion rule of invalidations (after completion only the current table entry is accepted for every covered key), the AXI4 fields and read counts where the rules fix them, every register read, and that no port accepts a transfer during either reset. Every run has a watchdog.
 
-The second-level cache's compare stage reads its set's four valid bits from a register that the issue stage loads with the value that the set's valid flops take at the same edge. An RTL assertion checks every cycle after reset that the register equals the flops of the compare stage's set, and every run of the bench evaluates it. With the drop of a replaced or cleared way left out of the register's load, ``signoff run signoff/pfu_top.toml --only bench`` failed on this assertion in the random runs (seeds 2 to 4), so the bench reaches the case.
+The second-level cache's compare stage reads its set's four valid bits from a register that the issue stage loads with the value that the set's valid flops take at the same edge. An RTL assertion checks, in every cycle after reset in which the compare stage holds an operation, that the register equals the flops of the compare stage's set, and every run of the bench evaluates it. With the drop of a replaced or cleared way left out of the register's load, ``signoff run signoff/pfu_top.toml --only bench`` failed on this assertion in the ``fills`` run, so the bench reaches the case. A first form without the condition on an operation failed the four-state simulation's netlist run (``make xcheck``), where the compare stage's set, which has no reset, is unknown after reset.
 
 Runs
 ----

@@ -440,8 +440,9 @@ module pfu_l2_cache
 
   assign idle = !issue_valid && !compare_valid && !entry_valid && !fill_stage_valid;
 
-  // the compare stage's valid bits are those of its set in the flops
-  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) compare_valid_bits == valid_bits[4 * compare_set +: 4]);
+  // the compare stage's valid bits are those of its set in the flops whenever the stage holds an
+  // operation; without one, compare_set may be unknown in a four-state simulation after reset
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_done) !compare_valid || compare_valid_bits == valid_bits[4 * compare_set +: 4]);
 
   // a clear starts only once the lookups ahead of it have left
   assert property (@(posedge clk) disable iff (!rst_n || !reset_done) !clear_start || (idle && !clear_busy));
