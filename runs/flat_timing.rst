@@ -420,3 +420,48 @@ every hold at both corners met.
      miss_*/fill_*/inv_*/cfg_*    out          550               577.5/154.8                628.8/81.7               596.9/154.0               489.9/210.1
      scan_*                       inp          500                 none/44.7                 none/72.6                none/128.7                 none/74.2
      scan_*                       out          500                267.1/71.7               230.3/108.8                257.4/78.3               222.3/115.5
+
+Runs port-14 and top-18: every port group met
+---------------------------------------------
+
+``make flat-timing`` within the ``make signoff`` of runs port-14 and top-18, as the script prints it
+(worst setup / hold slack in ps through each port group, beside its budget). Every port group of every
+instance meets its budget at both corners; the east-edge inputs of ``u_port3``, which missed on every
+earlier run, read +11.8 ps at SS. The script still failed, on the design's worst setup path at SS:
+-3.7 ps from the top's input ``axi_rvalid`` to ``u_walker.beat_data[0]``, one endpoint. That path
+does not touch a partition. The top's own sign-off gives it +16.4 ps, with its 550 ps input budget
+counted from the top's reference register (``u_walker.axi_araddr[41]``, clocked at 438.2 ps at SS). In
+the flat run the SDC's mean-arrival reference is taken over the partitions' registers too, and the
+register it chose (``u_port0/u_windows.g_window[4].base_high[8]``, at 458.3 ps) stands 20 ps later, so
+every input budget of the top reads about 20 ps tighter there. The failure stands as the script gives
+it; the top's port budgets are those of its own sign-off.
+
+::
+
+   slow: setup WNS -3.7 ps TNS -3.7 ps, hold WNS 19.8 ps TNS 0.0 ps
+     group                        dir    budget ps     u_port0 setup/hold ps     u_port1 setup/hold ps     u_port2 setup/hold ps     u_port3 setup/hold ps
+     in_*                         inp          420               119.8/136.0               123.2/128.6               144.1/112.1               139.6/115.8
+     in_*                         out          420               285.8/226.2               279.6/231.6               261.1/248.2               264.8/244.9
+     rst_n                        inp          420               358.8/404.3               414.9/354.5               446.2/322.6               391.3/371.1
+     out_*                        inp          560                16.0/104.0                 22.5/96.5                 39.0/78.1                 35.0/82.6
+     out_*                        out          520               176.7/129.4               168.9/135.8               150.6/152.6               155.0/148.7
+     miss_*/fill_*/inv_*/cfg_*    inp          550                73.0/261.3               201.4/201.2                95.4/260.4                11.8/392.0
+     miss_*/fill_*/inv_*/cfg_*    out          550               339.6/226.2               463.2/138.4               323.5/241.6               181.0/379.5
+     scan_*                       inp          500                 none/92.7                none/150.5                none/215.7                none/142.8
+     scan_*                       out          500               109.6/141.9                49.2/205.7                83.7/160.6                35.6/224.0
+   fast: setup WNS 167.3 ps TNS 0.0 ps, hold WNS 1.0 ps TNS 0.0 ps
+     group                        dir    budget ps     u_port0 setup/hold ps     u_port1 setup/hold ps     u_port2 setup/hold ps     u_port3 setup/hold ps
+     in_*                         inp          420                339.1/58.8                344.7/52.6                358.6/38.5                357.1/41.0
+     in_*                         out          420               433.1/105.6               427.3/110.7               411.7/124.8               414.9/121.9
+     rst_n                        inp          420               650.9/197.9               689.4/162.3               715.4/136.0               679.3/168.9
+     out_*                        inp          560                214.0/51.2                219.8/44.7                234.0/29.0                230.6/32.7
+     out_*                        out          520                322.4/58.1                315.7/63.7                300.1/78.0                303.7/74.8
+     miss_*/fill_*/inv_*/cfg_*    inp          550               460.5/113.9                585.3/74.3               491.3/100.2               440.7/193.2
+     miss_*/fill_*/inv_*/cfg_*    out          550               595.0/123.3                700.8/67.9               592.0/142.0               512.5/220.1
+     scan_*                       inp          500                 none/50.6                 none/77.1                none/112.1                 none/69.1
+     scan_*                       out          500                274.8/68.1               230.1/108.5                252.8/85.5               220.4/120.0
+   FLAT TIMING FAILED: slow setup -3.7 ps; 0 of 72 port groups with negative slack
+
+On runs port-15 and top-19, the same files built again in a clean clone, the east-edge inputs of
+``u_port3`` missed by 6.0 ps at SS (TNS -23.5 ps) and every other group met at both corners, so the
+margin at that boundary is smaller than the spread between two runs of the flow.

@@ -349,3 +349,43 @@ the standard cells' (taps included), without the macros. The records give the to
      - 0
      - 0 (router and sign-off)
      - 4,297 um2 (sign-off, the top's own cells)
+   * - ``pfu_port_closure.rst``
+     - port-14
+     - partition files of cbd8ae3 (unchanged to the release), ``make signoff`` in the working checkout with an empty ``build/``
+     - GDS and views; full sign-off, SIGNOFF PASS (29 passed)
+     - +7.4 at sign-off
+     - 0
+     - +1.0 at sign-off
+     - 0
+     - 0 (router and sign-off)
+     - 5,080 um2 (sign-off); utilization 51.66%
+   * - ``pfu_port_closure.rst``
+     - port-15
+     - the same files, ``make signoff`` in a clean clone
+     - GDS and views; full sign-off, FAIL (setup, 2 endpoints)
+     - -2.5 at sign-off
+     - -4.4 at sign-off
+     - +1.8 at sign-off
+     - 0
+     - 0 (router and sign-off)
+     - 5,079 um2 (sign-off)
+   * - ``pfu_top_closure.rst``
+     - top-18
+     - db546d5 (compare stage's valid-bit register, early tag-macro clock), run port-14's views
+     - GDS; full sign-off, passes but for two rows since removed; SIGNOFF with ``--record`` below
+     - +15.9 at sign-off
+     - 0
+     - +4.5 at sign-off
+     - 0
+     - 0 (router and sign-off)
+     - 4,196 um2 (sign-off, the top's own cells)
+   * - ``pfu_top_closure.rst``
+     - top-19
+     - the same files in a clean clone, run port-15's views
+     - GDS; full sign-off, FAIL (one pin 0.7 ps over the slew limit; partition failed)
+     - +28.3 in the flow
+     - 0
+     - +9.3 in the flow
+     - 0
+     - 0 (router)
+     - 

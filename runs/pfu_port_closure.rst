@@ -213,3 +213,48 @@ to ``runs/signoff.csv``. Its figures:
 ``make scan-sim-port`` passed on this netlist (8 chains of 795 and 796 flops) and ``make scan-reach``
 passed at both levels. Not checked: ASAP7 has no LVS deck and no antenna rules; the SRAMs have typical
 views and no layout, so their timing, power and drop are estimates.
+
+Runs port-14 and port-15: the same files twice
+----------------------------------------------
+
+Both runs built the partition from the files of the release commit, whose partition RTL, scripts and
+constraints equal those of run port-13 (``make signoff PORT_THREADS=8 TOP_THREADS=8 SIGNOFF_JOBS=6``).
+Run port-14 is the partition of the working checkout's run with an empty ``build/``, run port-15 that of
+a clean clone, started 45 minutes later beside it. Their synthesized netlists are the same but for the
+source paths in the attributes, and their placement figures are equal. From the clock tree on they
+part, as run port-13 did from both (flow figures, SS setup / FF hold in ps):
+
+=============  ===============  ===============  ===============
+stage          port-13          port-14          port-15
+=============  ===============  ===============  ===============
+clock tree     -1.9 / +4.1      -1.9 / +4.1      -2.0 / +4.1
+global route   -0.7 / +3.0      +0.3 / +3.2      -3.4 / +2.4
+routed         +2.5 / -11.4     +0.9 / -11.0     +5.5 / -11.6
+repair stage   +3.0 / +0.5      +7.4 / +1.0      -2.5 / +0.1
+=============  ===============  ===============  ===============
+
+The flow's thread count was 8 in all three, so the multithreaded steps from the clock tree on do not
+repeat exactly, and the routed repair's 15 ps setup margin left between -2.5 and +7.4 ps at sign-off.
+Run port-15's sign-off missed setup by 2.5 ps on 2 of 13,339 endpoints (``s2_entry[1]`` to
+``u_tracker.count[171]``), and every other check passed. Run port-14's sign-off
+(``signoff run signoff/pfu_port.toml -j 6`` within ``make signoff``) ended::
+
+   SIGNOFF PASS pfu_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures:
+
+- setup +7.4 ps at SS (``s2_hdr[2]`` to a slot's key clock-gate enable), hold +1.0 ps at FF (into the
+  tag macro's write data); port skew 25.6 ps at SS against 50 ps, clock slew 35.7 ps at TT against
+  60 ps, the worst data slew 264 ps at SS against 320 ps;
+- static drop 0.70% on VDD and 0.80% on VSS against 1.0%;
+- utilization 51.66% against 52%, die 14,699.5 um2 against 14,700 um2, standard-cell area 5,079.7 um2,
+  34,217 placed cells;
+- 28,380 cells after synthesis, power 53.0 mW on the bench's workload;
+- coverage 611 of 611 lines and 262 of 262 branches; mutants 26 of 30 and 20 of 20;
+- drc, lvs (metal traced to the cells' pins), equivalence, gate-level simulation, crossings, the bench
+  and the record of run port-13's figures pass.
+
+``make scan-sim-port`` passed on this netlist (8 chains of 795 and 796 flops) and ``make scan-reach``
+at both levels. The top's RTL changed after this sign-off by an assertion's condition (86ec315), which
+the partition's sign-off counts among its inputs, so the partition was signed off again on the same
+database with ``--record`` before the top's final sign-off (below).

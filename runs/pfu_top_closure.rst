@@ -302,3 +302,85 @@ next work lies (routing only the touched nets, or a register in the compare path
 reason). ``make handoff`` on top-17 wrote all 27 files and its Liberty check passed (48 arcs within 3 ps
 of the partition's own timing). ``make top-clock-report TOP_CLOCK_STAGE=final`` on top-17 puts the
 top's facing registers 15.0 to 24.8 ps before the partitions' registers at SS and 16.6 to 27.3 ps at FF.
+
+Runs top-18 and top-19: the compare stage's valid bits in a register
+----------------------------------------------------------------------
+
+Run top-17's failing paths all left ``u_l2_cache.compare_set`` through the 256-way select of the
+valid flops. The compare stage now reads its four valid bits from a register that the issue stage loads
+with the value its set's flops take at the same edge (ce7b91f; the bench's assertion and its bad input
+are in ``doc/verification.rst``), so no cycle moves. With the select gone, a placement of the new
+netlist against placed partition views put the worst path at the tag macro's read data (240 ps of
+read, then the 30-bit key compare into the walker's start and the valid flops, -0.9 ps with ideal
+clocks), while the macro's own inputs come straight from the issue stage's registers. The tag macro's
+clock buffer therefore hangs two buffer levels above its nearest leaf (db546d5), so that it is clocked
+earlier than the column's registers. Also in these runs: slew repaired to 80% of the limit at global route, the
+flow (not sign-off) asking 15% more of the partition views' setup arcs, and the repair stage
+estimating changed nets from its global route (ce7b91f, 302603c).
+
+Run top-18 is the top of ``make signoff`` in the working checkout with an empty ``build/``, on run
+port-14's views; run top-19 the top of the clean clone's run, on run port-15's. Flow figures, SS
+setup / FF hold in ps:
+
+=====================================  ===============  ===============
+stage                                  top-18           top-19
+=====================================  ===============  ===============
+clock tree (5 delay buffers)           +1.7 / +2.9      +5.9 / +3.4
+global route, after repair             +14.0 / +4.6     +25.3 / +10.6
+routed                                 +9.9 / +2.4      +5.8 / +8.8
+repair stage, routed again             +15.9 / +4.5     +28.3 / +9.3
+=====================================  ===============  ===============
+
+The repair stage found no net over the slew limit before routing on either run and changed 8 cells
+on top-18. Run top-18's sign-off (within ``make signoff``) failed only on the two pending rows that
+nothing failed under any more (setup and data slew) and on the record of run top-17's figures. With
+those rows removed, ``signoff run signoff/pfu_top.toml -j 6 --record`` on the same GDS passed every
+check but levels, which failed because the top's RTL had changed since the partition's sign-off by an
+assertion's condition (86ec315); the partition was signed off again with ``--record`` and the top after
+it (below). Run top-18's figures at sign-off:
+
+- setup +15.9 ps at SS (``u_walker.walk_busy[4]`` to ``walk_busy[0]``), hold +4.5 ps at FF (a scan
+  path between two valid flops); the worst data slew 306.5 ps at SS against 320 ps; port skew 12.5 ps
+  and clock slew 18.3 ps at TT;
+- static drop 1.38% on VDD and 1.72% on VSS against 2.0% (at the SRAM clock buffers);
+- 26,602 cells after synthesis, 30,892 placed; standard-cell area 4,196.4 um2; power 263.7 mW on
+  the bench's workload, 253.3 mW of it the macros;
+- coverage 99.83% of lines and 99.80% of branches; mutants 29 of 30 and 17 of 20;
+- drc, lvs, routing, equivalence, gate-level simulation, crossings, clocks and the goals (die
+  89,790 um2, 4,000 headers a kcycle, 6 cycles of hit latency) pass.
+
+Run top-19's sign-off passed setup (+28.3 ps) but one pin of a long-wire repeater (``wire7164``) read
+320.7 ps of slew against 320 ps, and its partition (run port-15) missed setup by 2.5 ps, so the clean
+clone's ``make signoff`` (3 hours 24 minutes beside the other run) did not sign off. Its own checks:
+scan shift, scan reach, the four-state simulation (at 86ec315, pulled in before them) and the SLVT
+share passed; the drops added to 2.24% (VDD) and 2.08% (VSS); flat timing missed at ``u_port3``'s
+east-edge inputs by 6.0 ps at SS (TNS -23.5 ps), where run top-18 had +11.8 ps. The clock tree, repair and routing steps are multithreaded
+and do not repeat exactly, and the margins left (15 ps of setup in the partition's repair, 20% of
+slew at the top's global route) were not enough for the spread between two runs.
+
+The project's checks on run top-18 within ``make signoff``: ``make scan-sim-top`` passed (36 chains,
+29,468 flops; the top's three core chains are now 1,309 and 1,310 flops long), ``make scan-reach``
+passed at both levels, ``make slvt`` 0% SLVT (167,760 cells over the chip), ``make ir-split``
+2.08% (VDD) and 2.52% (VSS) against 3%. ``make xcheck`` failed on the first form of the new assertion,
+whose condition 86ec315 added; it passes on 86ec315. ``make flat-timing`` met every budget of every
+port group at both corners and failed on the design's worst setup path, -3.7 ps at SS from the top's
+input ``axi_rvalid`` (``runs/flat_timing.rst``). The run's ``make top-clock-report`` step was stopped
+(it began rebuilding the top from synthesis after the RTL's date changed); ``make top-clock-report
+TOP_CLOCK_STAGE=final`` on the final database then gave, in ps:
+
+::
+
+   partition  corner  clock pin  registers  facing     mean      min      max top late
+   u_port3    slow        176.7      432.2     180    410.7    401.2    418.0    -21.5
+   u_port3    fast        119.4      279.2     180    256.3    251.3    260.2    -22.9
+   u_port2    slow        180.5      436.0     180    412.3    401.2    426.4    -23.7
+   u_port2    fast        122.6      282.4     180    257.5    251.3    268.7    -24.9
+   u_port1    slow        163.2      418.7     180    413.3    401.2    426.8     -5.4
+   u_port1    fast        107.8      267.6     180    258.3    251.3    268.3     -9.3
+   u_port0    slow        156.5      412.0     180    412.8    401.2    431.0      0.7
+   u_port0    fast        102.0      261.8     180    257.8    251.3    271.6     -3.9
+
+The east partitions' clock pins stand 20 ps after the west ones' at both corners (the east branch of the
+trunk is longer), and the balance, which sets one delay for all four, leaves the top's facing registers
+up to 24.9 ps early against ``u_port2`` and ``u_port3``. ``make handoff`` on runs port-14 and top-18
+wrote all 27 files, and its Liberty check passed (48 arcs within 1.7 ps).
