@@ -384,3 +384,13 @@ The east partitions' clock pins stand 20 ps after the west ones' at both corners
 trunk is longer), and the balance, which sets one delay for all four, leaves the top's facing registers
 up to 24.9 ps early against ``u_port2`` and ``u_port3``. ``make handoff`` on runs port-14 and top-18
 wrote all 27 files, and its Liberty check passed (48 arcs within 1.7 ps).
+
+Sign-off of the release
+-----------------------
+
+With the pending list of fa4a837 and the RTL of 86ec315, on the GDS of runs port-14 and top-18:
+``signoff run signoff/pfu_port.toml -j 6 --record`` ended ``SIGNOFF PASS pfu_port: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``, and after it
+``signoff run signoff/pfu_top.toml -j 6 --record`` ended ``SIGNOFF PASS pfu_top: 29 passed; not
+applicable: frozen, antenna, rebuilt, faults, record``, with levels passing on the partition's report.
+Both wrote their figures to ``runs/signoff.csv``; they are those of the runs' first sign-off above.
