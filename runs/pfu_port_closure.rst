@@ -258,3 +258,14 @@ Its figures:
 at both levels. The top's RTL changed after this sign-off by an assertion's condition (86ec315), which
 the partition's sign-off counts among its inputs, so the partition was signed off again on the same
 database with ``--record`` before the top's final sign-off (below).
+
+A trial of a larger setup margin in the routed repair
+-----------------------------------------------------
+
+The partition's routed repair (``flow/pfu_port/eco.tcl``) was run once more on run port-15's routed
+database in a scratch folder, with a setup margin of 25 ps instead of 15 (8 threads, flow figures, not
+signed off): before repair -5.3 / -1.9 ps, after repair +25.1 / +10.0 ps (392 cells new, resized or
+moved, against 380 with 15 ps), after routing again +4.6 / +1.4 ps, where the committed margin left
+-2.5 / +1.8 ps; the flow's cell area stayed at 7,296 um2. Rerouting took 20.5 ps of the repair's gain
+with either margin. The committed margin is still 15 ps: the release was built and signed off with it,
+and the utilization goal has 0.34 points left, which this trial's sign-off would have to show.
