@@ -5,8 +5,11 @@ source $::env(PROJECT_DIR)/flow/pfu_top/scan.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# cells stay in the centre column and the band under it; the partitions are placed by their abstracts
-global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+# Cells stay in the centre column and the band under it; the partitions are placed by their abstracts.
+# The timing-driven repair raises a target density of 0.60 to the cells' own share of the free area
+# (0.603), which leaves the spreading no room: at that target the step length went to NaN (GPL-0305)
+# near an overflow of 0.20, with and without the routability passes. 0.65 leaves room.
+global_placement -density 0.65 -pad_left 1 -pad_right 1 -timing_driven -routability_driven
 
 # the band's strip opens to the repeaters that repair puts on the long wires
 foreach blockage [$block getBlockages] {
