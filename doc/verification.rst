@@ -25,7 +25,8 @@ misses       R1 on every port, slotless heads while every slot is busy (S3), a r
              for order that misses again on its replay with every slot busy (S3), a freed
              slot reserved for the waiting head before a new miss, for each slot (S3)
 order        R4 with an invalidation and with an eviction between the replays, a freed slot
-             going to a head that misses again (S3), posted writes on every function
+             going to a head that misses again (S3), a read parked behind a held write
+             that must not replay while hits pass, posted writes on every function
 queue        a full queue of parked posted writes (S2), one cold key at full rate until
              ``in_ready`` falls, busy slots with north backpressure
 fills        R2, R3, R5, a function invalidation while a walk holds the old entry (S1),
@@ -49,7 +50,7 @@ The six counterexamples that the Murphi models gave for wrong readings of the ru
 Mutants
 -------
 
-signoff draws mutants of the RTL and counts a mutant as caught when some run fails or hangs. The bars are 26 of 30 over all modules and 14 of 20 in control logic. The last run, ``signoff run signoff/pfu_top.toml -j 2 --only mutants`` on the bench of this landing, caught 29 of 30 and 17 of 20, in 1,610 s on 2 cores. The run before it caught 27 of 30 and 16 of 20.
+signoff draws mutants of the RTL and counts a mutant as caught when some run fails or hangs. The bars are 26 of 30 over all modules and 14 of 20 in control logic. The last run, ``signoff run signoff/pfu_top.toml -j 4 --only bench,coverage,mutants`` on the bench of this landing, caught 29 of 30 and 17 of 20, with the same verdicts as the run before it, and took 418 s on 4 cores (416 s of it mutants). An earlier run caught 27 of 30 and 16 of 20.
 
 Mutants 0 and 99 leave the valid flop of way 2 in second-level set 0x60 (mutant 0) or 0xce (mutant 99) set while an install replaces that way. A lookup taken in the cycle after the install's reads the old tag row, finds the flop still set, and fills its slot with the entry that the install writes. The ``fills`` run now aims at this cycle. The bench copies the second-level and context-cache set hashes from the RTL and, after a core reset, fills one second-level set with four keys of port 1, which two more keys of their context set push out of the partition's context cache. Four new keys of port 2 then evict ways 0 to 3 in turn, each while a header of the evicted key is timed against the release of the installing walk's table read. The evicted key's walk is made to fault, so a lookup that missed leaves with the fault and installs nothing, and one that hit on the new entry fails the content check. The offset is found first. The first offset at which the evicted key is walked is the one whose lookup is taken in the cycle after the install, because a lookup offered in the install's own cycle waits one cycle. Sets 0x60 and 0xce and 14 sets drawn from the seed are then tested in every way at that offset, and each evicted key must be walked. The phase fails when no offset makes the evicted key walk, so a change to either hash in the RTL cannot let it pass without aiming.
 
@@ -65,14 +66,14 @@ mutant change                                           why no test at the ports
                                                         rising edge. Until that edge every reader of the key
                                                         qualifies it with the slot's busy state, which is free
                                                         while the slot is allocated. Only timing can see it.
-92     a tag read of the context cache for a replay     The tag outputs are used only by a lookup's hit, a PASID
+93     a tag read of the context cache for a replay     The tag outputs are used only by a lookup's hit, a PASID
        that holds a slot, partition 1                   invalidation's clear and a fill's duplicate clear. Each
                                                         of these reads the tags itself at p1, and p1 carries one
                                                         operation a cycle, so the extra read's data is never used.
-96     a read of the policy macro in every cycle        The macro's output is used at p3 only for a header that
+98     a read of the policy macro in every cycle        The macro's output is used at p3 only for a header that
        without a write, partition 3                     hit and by the merge of a fill, and both had their own
                                                         read at p2.
-93     bit 5 of slot 7's waiter count stuck at 0 in     ``in_ready`` needs free queue entries for every header
+94     bit 5 of slot 7's waiter count stuck at 0 in     ``in_ready`` needs free queue entries for every header
        its decrement, partition 1                       from p0 to p3, the one being accepted and two more, so
                                                         one entry always stays free and a slot has at most 31
                                                         waiters (``queue`` reaches 31). Bit 5 is never set. Even
@@ -80,15 +81,17 @@ mutant change                                           why no test at the ports
                                                         until the next departure, which never frees the slot.
 ====== ================================================ ==========================================================
 
-The RTL's own assertion that each slot's count equals the entries that wait on it would catch mutant 93 if it could occur, but signoff simulates mutants without assertions.
+The RTL's own assertion that each slot's count equals the entries that wait on it would catch mutant 94 if it could occur, but signoff simulates mutants without assertions.
 
-The partition has a draw of its own (``signoff/pfu_port.toml``), made in ``u_port0`` and judged by the same runs, so only phases on root port 0 can catch it. ``signoff --only mutants`` on pfu_port caught 27 of 30 and 20 of 20 before the north port's ``out_ready`` logic was restructured, and 26 of 30 and 20 of 20 after it (the new expressions moved the draw, which is exactly at the bar of 26). Before the two phases below it caught 25 of 30 and passed the control draw. At the top, the draw with the east-edge registers caught 29 of 30 and 17 of 20, the same four survivors as before under new numbers.
+The partition has a draw of its own (``signoff/pfu_port.toml``), made in ``u_port0`` and judged by the same runs, so only phases on root port 0 can catch it. ``signoff --only mutants`` on pfu_port caught 27 of 30 and 20 of 20 before the north port's ``out_ready`` logic was restructured, and 26 of 30 and 20 of 20 after it (the new expressions moved the draw, which is exactly at the bar of 26). Before the phases for mutants 7 and 29 below it caught 25 of 30 and passed the control draw, and the phase for mutant 23 raised it from 26 to 27 of 30. At the top, the draw with the east-edge registers caught 29 of 30 and 17 of 20, the same four survivors as before under new numbers.
 
 Mutant 7 never sets the reservation flag of slot 3, so a slot freed while a head waits for one stays open, and a new miss that reaches the park decision before the head's replay takes it. A ``misses`` phase fills the eight slots of port 0 with keys whose walks are held, parks a ninth key's read as a waiting head, releases one walk and offers a new key's read 0 to 22 cycles later, for each slot. The new key must not be walked before the head. A trial is aimed when the new read is accepted in the four cycles before the read that frees the slot leaves the north port, because it then reaches the park decision while the slot is free and reserved, and the phase fails when no offset of a slot is aimed.
 
 Mutant 29 drops a head from the queue of waiting heads when its replay misses again and finds no slot, so it is never replayed. Another ``misses`` phase parks a read for order behind a posted write, invalidates the read's key and parks a slotless head of another function while every slot is busy. The write's slot is then reserved for that head, so the read misses on its replay, finds no slot and waits for the next one. The phase checks that the head is walked first and that every header leaves.
 
-The mutants below survived the partition's draw before the north port changed, under the numbers of that draw. Mutant 19 changes nothing that any run reaches, and mutants 2 and 23 change the ports only where the interface fixes nothing. In the present draw they are mutants 2, 20 and 24, and a fourth survives: mutant 23 flips bit 2 of ``next[picked_index]`` in ``pfu_port_replay.sv`` (line 246), which sets the front flag on the wrong queue entry. Whether a test at the ports can catch it has not been worked out, and it stands as a listed miss.
+Mutant 23 flips bit 2 of the next entry's index where the replay queue compares it with entry 0 (``pfu_port_replay.sv``, line 246). When an entry is picked for replay, the next entry of its function is marked so that its replay can follow at once. Under the mutant a pick whose next entry is entry 4 also marks entry 0, and a pick whose next entry is entry 0 marks nothing. A read in entry 0 that does not head its function then replays, parks again because only a head may leave, and replays again for as long as its head waits. Each of these replays takes P1 from the south port. Every header still leaves with its own content and in the order that the rules fix, so only the port's rate shows the change. An ``order`` phase on port 0 parks a cold read, then a posted write of function 16 whose walk is held. Once the cold read has left, a read of function 16 parks behind that write, and a posted write of function 17 with a held walk and two reads of it follow. The queue takes the lowest free entry and starts empty, so function 16's read holds entry 0 and function 17 holds entries 2 to 4. The walk of function 17 is then released and its three headers leave. The pick of entry 3 has entry 4 next, which is where the mutant aims. Function 16's read does not head its function and its write's slot holds no fill, so no entry is eligible and P1 must take the port in every cycle. The phase then offers 64 hits of function 18 back to back and requires that none waits at the south port and that each takes the hit latency measured before. The mutant stalled the hits for 15 cycles and gave latencies of up to 7 cycles. The phase fails unless the partition status shows an empty queue, then one parked entry with one busy slot, then five with two, before the hits. Which entry a header takes is not seen at the ports, so these counts confirm the layout only together with the lowest-free rule of the queue.
+
+The mutants below survive the partition's draw. The last run, ``signoff run signoff/pfu_port.toml -j 4 --only bench,coverage,mutants``, caught 27 of 30 and 20 of 20 and took 209 s on 4 cores (207 s of it mutants). Mutant 20 changes nothing that any run reaches, and mutants 2 and 24 change the ports only where the interface fixes nothing. Before the north port changed they were mutants 2, 19 and 23 of that draw.
 
 ====== ================================================ ==========================================================
 mutant change                                           why no test at the ports can catch it
@@ -101,12 +104,12 @@ mutant change                                           why no test at the ports
                                                         register takes a pipeline bubble that still holds the
                                                         last reserved-kind header without the mark. The
                                                         interface leaves ``out_hdr`` undefined then.
-19     the compare with queue entry 31 inverted where   The queue takes the lowest free entry, so it takes
+20     the compare with queue entry 31 inverted where   The queue takes the lowest free entry, so it takes
        a head that parks again drops its reservation    entry 31 only with the other 31 in use, which
                                                         ``in_ready`` never allows: it keeps one entry free.
                                                         Entry 31 is never used or reserved, and the flag that
                                                         the mutant clears is always 0. No run used it.
-23     the shortcut that makes an entry eligible at     Without it the entry becomes eligible when that replay
+24     the shortcut that makes an entry eligible at     Without it the entry becomes eligible when that replay
        once when it is appended behind an entry of its  passes P3, a few cycles later. Every header keeps
        function whose replay is under way, lost         its content and the order that the rules fix; only the
                                                         cycle in which a parked header leaves moves. The
@@ -125,7 +128,7 @@ A management reset that drops a request before the core side has seen it lets th
 Coverage
 --------
 
-signoff measures line and branch coverage over all twelve runs together, and CI runs it at both levels (``make ci``). At the RTL of this landing it read 99.65% of lines and 99.57% of branches at the top, against the bar of 90% (``signoff run signoff/pfu_top.toml --only coverage``). Two points are not reached: the walk-fault count saturating at 0xffff (``pfu_reg_core.sv``), which needs 65,535 faulted walks, and a second-level miss that joins a walk already under way for the same key (``pfu_walker.sv``), which may not be reachable from the ports. A head that missed and is parked again after its replay (``pfu_port_replay.sv``) is now reached by the ``misses`` run.
+signoff measures line and branch coverage over all twelve runs together, and CI runs it at both levels (``make ci``). With the bench of this landing it read 99.83% of lines (1,186 of 1,188) and 99.80% of branches (501 of 502) at the top, against the bar of 90% (``signoff run signoff/pfu_top.toml -j 4 --only bench,coverage,mutants``), and 100% of both at the partition (611 lines and 262 branches). One point is not reached: the walk-fault count saturating at 0xffff (``pfu_reg_core.sv``), which needs 65,535 faulted walks. A head that missed and is parked again after its replay (``pfu_port_replay.sv``) is now reached by the ``misses`` run.
 
 Four-state simulation
 ---------------------

@@ -1646,6 +1646,10 @@ module pfu_top_tb;
     longint      reference;
     logic [29:0] crowd [$];
     logic [29:0] keys [$];
+    logic [29:0] write_key [2];
+    logic [29:0] read_key [2];
+    logic [29:0] hot;
+    logic [29:0] cold;
     watchdog_cycles = 150000;
     all_ready(100);
     u_memory.latency_min = 4;
@@ -1769,6 +1773,77 @@ module pfu_top_tb;
     wait_group(37, 500, "R4 own count, warm");
     strict_order[0][13] = 0;
     expect_walks(key[0], 1, "R4 own count");
+
+    phase("order: a read parked behind a write that waits for its walk is not replayed, so hits pass at full rate once another function's parked entries have left");
+    setup_function(0, 16);
+    setup_function(0, 17);
+    setup_function(0, 18);
+    hot = new_key(0, 18);
+    cold = new_key(0, 18);
+    define_key(hot, random_entry());
+    define_key(cold, random_entry());
+    keys.delete();
+    keys.push_back(hot);
+    /* verilator unroll_disable */
+    for (int n = 0; n < 2; n++) begin
+      write_key[n] = new_key(0, 16 + n);
+      read_key[n] = new_key(0, 16 + n);
+      define_key(write_key[n], random_entry());
+      define_key(read_key[n], random_entry());
+      u_memory.hold('1, table_address(write_key[n]));
+      keys.push_back(read_key[n]);
+      strict_order[0][16 + n] = 1;
+    end
+    u_memory.hold('1, table_address(cold));
+    warm(keys, 115);
+    hit_latency(hot, 116, reference);
+    expect_partition_status(0, 0, 0, "parked read, before");
+    // the queue takes its lowest free entry, so the cold read takes entry 0 and function 16's write
+    // entry 1. Once the cold read has left, function 16's read takes entry 0 behind the write
+    send_key(cold, KIND_READ, 117);
+    wait_walks(cold, 1, 2000, "parked read");
+    send_key(write_key[0], KIND_POSTED, 118);
+    wait_walks(write_key[0], 1, 2000, "parked read");
+    u_memory.release_match(table_address(cold));
+    wait_group(117, 2000, "parked read, cold read");
+    expect_partition_status(0, 1, 1, "parked read, one write waiting");
+    send_key(read_key[0], KIND_READ, 118);
+    // function 17's write and two reads take entries 2 to 4, so one replay has entry 4 next
+    send_key(write_key[1], KIND_POSTED, 119);
+    send_key(read_key[1], KIND_READ, 119);
+    send_key(read_key[1], KIND_READ, 119);
+    wait_walks(write_key[1], 1, 2000, "parked read");
+    wait_cycles(50);
+    expect_partition_status(0, 5, 2, "parked read, both writes waiting");
+    u_memory.release_match(table_address(write_key[1]));
+    wait_group(119, 2000, "parked read, function 17");
+    // function 16's read is not its head and its write's slot holds no fill, so nothing may replay
+    count_stalls = 1;
+    stall_cycles[0] = 0;
+    /* verilator unroll_disable */
+    for (int m = 0; m < 64; m++) begin
+      send_key(hot, KIND_READ, 120);
+    end
+    wait_group(120, 2000, "parked read, hits");
+    count_stalls = 0;
+    if (pending_in(118) != 2) begin
+      fail($sformatf("parked read: %0d of 2 headers left while their write waited for its walk", 2 - pending_in(118)));
+    end
+    if (stall_cycles[0] != 0 || group_max_latency[120] != reference || group_min_latency[120] != reference) begin
+      fail($sformatf("parked read: hits stalled %0d cycles at the south port and took %0d to %0d cycles, expected %0d",
+                     stall_cycles[0], group_min_latency[120], group_max_latency[120], reference));
+    end
+    u_memory.release_match(table_address(write_key[0]));
+    wait_group(118, 2000, "parked read, function 16");
+    strict_order[0][16] = 0;
+    strict_order[0][17] = 0;
+    expect_walks(cold, 1, "parked read");
+    /* verilator unroll_disable */
+    for (int n = 0; n < 2; n++) begin
+      expect_walks(write_key[n], 1, "parked read");
+      expect_walks(read_key[n], 1, "parked read");
+    end
+    expect_partition_status(0, 0, 0, "parked read, idle");
 
     phase("order: R4, a replay that follows an older entry of its function parks again when that entry misses again");
     setup_function(3, 14);
