@@ -11,7 +11,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath 
 TOP_THREADS ?= 4
 TOP_OPENROAD = PROJECT_DIR=$(CURDIR) TOP_DIR=$(TOP_DIR) QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_THREADS) -no_init -exit
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-gds top-clock-report top-early
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-eco top-touchup top-gds top-clock-report top-early
 
 # Partition views: the routed partition's own (TOP_PORT_VIEWS) once they exist, else written here from
 # its database (TOP_PORT_ODB), with its tree's latency when it has one; source.txt says which. The
@@ -91,7 +91,14 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/droute.odb $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/
 
 top-eco: $(TOP_DIR)/eco.odb
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/eco.odb $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/setup.tcl
+# threshold swaps on the routed repair's database, read on that stage's extraction: no cell moves and no
+# wire changes
+$(TOP_DIR)/touchup.odb: $(TOP_DIR)/eco.odb $(TOP_SCRIPTS)/touchup.tcl $(TOP_SCRIPTS)/setup.tcl
+	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/touchup.tcl > $(TOP_DIR)/touchup.log 2>&1 || { tail -20 $(TOP_DIR)/touchup.log; exit 1; }
+
+top-touchup: $(TOP_DIR)/touchup.odb
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/touchup.odb $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/setup.tcl
 	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/finish.tcl > $(TOP_DIR)/finish.log 2>&1 || { tail -20 $(TOP_DIR)/finish.log; exit 1; }
 
 # The partition's layout is merged as the cell pfu_port. It is checked for, not made: a prerequisite

@@ -1,5 +1,5 @@
 set build $::env(PROJECT_DIR)/$::env(TOP_DIR)
-set stage_input $build/eco.odb
+set stage_input $build/touchup.odb
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/pfu_top/setup.tcl
 
