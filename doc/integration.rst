@@ -3,7 +3,7 @@ Integration notes
 
 ``pfu_top`` is delivered to chip integration as one hard block. It contains four placements of the hardened partition ``pfu_port``, one for each root port, and the top's own logic and macros in a centre column between the second and third partitions. The processor carries two of these blocks. Ports, formats and register maps are given in the interface manual, and the structure, floorplan derivations and timing budgets in the specification.
 
-The figures below come from the release run, ``make signoff`` in a clone of the repository: run port-17 of the partition and run top-21 of the top, both signed off (``runs/pfu_port_closure.rst``, ``runs/pfu_top_closure.rst``). A section that gives an earlier run names it. ``signoff/pending`` lists no open item.
+The figures below come from the release run, ``make signoff`` in a clean clone of the repository: run port-19 of the partition and run top-23 of the top, both signed off within it (``runs/pfu_port_closure.rst``, ``runs/pfu_top_closure.rst``). A section that gives an earlier run names it. ``signoff/pending`` lists no open item.
 
 Levels and outlines
 -------------------
@@ -53,7 +53,7 @@ west   ``scan_in[7:0]``                              8     M4     y 188.652 to 1
 Top pins
 --------
 
-Positions are in the top's frame, from the DEF of run top-18; the floorplan script that sets them has not changed since, and run top-21 uses it. The regions are set in ``flow/pfu_top/floorplan.tcl``: each root port's pins under and over its own partition, the walk, invalidation and register ports north of the centre column, the core clock and reset south of it, and scan on the west and east edges.
+Positions are in the top's frame, from the DEF of run top-18; the floorplan script that sets them has not changed since, and runs top-21 and top-23 use it. The regions are set in ``flow/pfu_top/floorplan.tcl``: each root port's pins under and over its own partition, the walk, invalidation and register ports north of the centre column, the core clock and reset south of it, and scan on the west and east edges.
 
 =====  ======================================================  ==================  ==========================
 edge   ports                                                   pins and layers     position (um)
@@ -89,21 +89,21 @@ Clocks
 
 The top balances its trunk against the partition's mean register arrival from its clock pin, which
 the partition's flow writes beside each view (``pfu_port_CORNER.latency``: 255.8 ps at SS and 160.0 ps
-at FF on run port-17). Five BUFx12 delay buffers, the partition tree's own cell, stand ahead of the
+at FF on run port-19). BUFx12 delay buffers (six on run top-23), the partition tree's own cell, stand ahead of the
 column's tap, so that the delay scales between the corners as the partition's tree does. The second-level
 tag macro's clock buffer hangs two buffer levels above its nearest leaf of the column's tree, so that
 the macro is clocked ahead of the column's registers (its read launches the key compare). The arrivals
-of run top-21's final database against run port-17's views, from ``make top-clock-report
+of run top-23's final database against run port-19's views, from ``make top-clock-report
 TOP_CLOCK_STAGE=final`` (rising edge, ps):
 
 =================================================  ===============================  ===============================
 point                                              SS                               FF
 =================================================  ===============================  ===============================
-partition clock pins                               167.3 to 171.7                   110.1 to 115.6
+partition clock pins                               159.5 to 178.6                   105.1 to 120.0
 partition insertion delay, mean of its registers   255.8                            160.0
-partition registers (pin and insertion delay)      423.1 to 427.5                   270.1 to 275.6
-top's registers, 3,930                             389.0 to 434.4, skew 45.4        240.8 to 276.9, skew 36.1
-top's SRAM clock pins, 7                           351.8 to 424.5                   220.2 to 263.1
+partition registers (pin and insertion delay)      415.3 to 434.4                   265.1 to 280.0
+top's registers, 3,930                             383.9 to 435.9, skew 52.0        235.9 to 277.8, skew 41.9
+top's SRAM clock pins, 7                           342.1 to 421.3                   214.1 to 261.0
 =================================================  ===============================  ===============================
 
 The offset between the levels is the mean arrival of the top's registers that face a partition (180 for
@@ -113,17 +113,19 @@ registers. A negative offset means that the top's registers are clocked first.
 ===========  ==============  ==============  =========  =========
 partition    clock pin, SS   clock pin, FF   offset SS  offset FF
 ===========  ==============  ==============  =========  =========
-``u_port0``  167.3           111.7           -14.3      -16.7
-``u_port1``  171.7           115.6           -19.2      -21.3
-``u_port2``  167.7           110.1           -13.7      -14.8
-``u_port3``  169.0           111.4           -17.6      -18.0
+``u_port0``  159.5           105.1           -10.7      -14.1
+``u_port1``  164.4           109.3           -15.8      -18.7
+``u_port2``  175.1           116.7           -24.6      -24.7
+``u_port3``  178.6           120.0           -29.6      -29.0
 ===========  ==============  ==============  =========  =========
 
-On this run the four clock pins lie within 4.4 ps of each other at SS. On run top-18 (the same trunk
-script) the east partitions' pins stood about 20 ps after the west ones', so the spread between the
-branches comes from the tree builder's run-to-run differences, not from the floorplan; one delay chain
-ahead of the column cannot correct it where it appears. The partition's input minimum budget of -20 ps
-and the top's hold repair cover the offset, and flat timing meets hold at every port (below). Run top-10
+On this run the east partitions' clock pins stand up to 19.1 ps after the west ones' at SS. On run
+top-21 (the same trunk script) the four pins lay within 4.4 ps of each other, and on run top-18 the east
+ones stood about 20 ps after the west ones, so the spread between the branches comes from the tree
+builder's run-to-run differences, not from the floorplan; one delay chain ahead of the column cannot
+correct it where it appears. The partition's input minimum budget of -20 ps and the top's hold repair
+cover the offset, which reaches -29.6 ps at ``u_port3`` here, and flat timing meets hold at every port
+(below; the lowest is +3.2 ps at ``u_port3``'s ``out_*`` inputs at FF). Run top-10
 had balanced its trunk against views written without wires (138 to 209 ps of clock tree path at SS), and
 the flat run found its column up to 186 ps ahead of ``u_port3``'s registers.
 
@@ -135,7 +137,7 @@ Resets
 Scan
 ----
 
-Scan is full, with 36 chains that each stay on one clock. Lengths are those that the scan shift simulation traced on the final netlists of runs top-21 and port-17 (``make scan-sim-top``, which passed).
+Scan is full, with 36 chains that each stay on one clock. Lengths are those that the scan shift simulation traced on the final netlists of runs top-23 and port-19 (``make scan-sim-top``, which passed).
 
 ==========  ==============================  ========  ===================  ================================
 chains      path                            clock     flops in each chain  ports
@@ -167,10 +169,10 @@ The top's M7 straps land on the partitions' M6 straps, and the top's own M5 and 
 The measured drops, from sign-off on each level and their sum from ``make ir-split`` (``build/reports/ir_split.txt``):
 
 ====  ==================  ================  ======  =====
-rail  pfu_port (port-17)  pfu_top (top-21)  sum     limit
+rail  pfu_port (port-19)  pfu_top (top-23)  sum     limit
 ====  ==================  ================  ======  =====
-VDD   0.705%              1.469%            2.174%  3%
-VSS   0.804%              1.216%            2.020%  3%
+VDD   0.705%              1.439%            2.144%  3%
+VSS   0.804%              1.629%            2.433%  3%
 ====  ==================  ================  ======  =====
 
 The top meets its 2.0% with M7 straps at 5.4 um, M8 at 12.5 um and M6 straps over its macros. The
@@ -182,7 +184,7 @@ partition's own sign-off run. No analysis of both grids together was run.
 Macros
 ------
 
-Every SRAM is a platform macro behind a project wrapper. The count below was taken from the final netlists of runs port-17 and top-21. At ``CONTEXT_WAYS`` = 2 the block holds 34 macros, 7 in each partition and 6 in the top. At four ways each partition would hold two more tag macros, 42 in all.
+Every SRAM is a platform macro behind a project wrapper. The count below was taken from the final netlists of runs port-19 and top-23. At ``CONTEXT_WAYS`` = 2 the block holds 34 macros, 7 in each partition and 6 in the top. At four ways each partition would hold two more tag macros, 42 in all.
 
 =======  ======================  =====  =================================================  ==============
 level    master                  count  instance                                           use
@@ -334,11 +336,12 @@ port at both corners (at least +1.0 ps at FF), and setup at FF everywhere (at le
 ``u_port0`` by 13.6 ps: the top's part of the worst path is 650 ps against the 550 ps budget, and
 ``u_port3`` has nine hold buffers behind the pin, so both sides of that boundary still need work.
 
-On the release run (runs port-17 and top-21, ``make flat-timing``) every one of the 72 groups meets its
+On the release run (runs port-19 and top-23, ``make flat-timing``) every one of the 72 groups meets its
 budget at both corners, and the make target passes. At SS the lowest setup slack through a port is
-+10.0 ps (the east-edge inputs of ``u_port3``) and the lowest hold +60.6 ps; at FF the lowest setup is
-+205.9 ps and the lowest hold +10.8 ps (``out_ready`` of ``u_port1``). The design's worst paths are
-+9.1 ps of setup at SS and +3.5 ps of hold at FF. The flat run counts the top's own port budgets from
++3.0 ps (the scan outputs of ``u_port3``) and the lowest hold +50.4 ps; at FF the lowest setup is
++196.2 ps and the lowest hold +3.2 ps (the ``out_*`` inputs of ``u_port3``). The design's worst paths
+are those two, +3.0 ps of setup at SS and +3.2 ps of hold at FF. On run top-21 with run port-17 the
+lowest were +10.0 ps of setup (``u_port3``'s east-edge inputs, +35.1 ps now) and +10.8 ps of hold. The flat run counts the top's own port budgets from
 the top's reference register, as the top's sign-off does (``runs/flat_timing.rst``).
 
 The scan inputs reach only the SI pins of scan flops whose SE follows ``scan_en``
@@ -349,9 +352,9 @@ mode still times them at 200 MHz, and their hold stays checked in both modes.
 Hand-off views
 --------------
 
-``make handoff`` writes the views for integration into ``build/handoff`` from the final databases of both levels: the GDS of the partition alone and of the merged top, both levels' LEF abstracts, the partition's Liberty at slow, typical and fast with its mean insertion delay at each, both netlists, SPEF of both levels at both corners (one corner a session), the SDC of each mode of each level, the partition's budget table generated from ``signoff/pfu_port.toml``, and the flat timing reports at both corners with the worst path of each port group and instance. A manifest gives each file's size and SHA-256. The target fails when any file cannot be written or is empty, and ``make handoff-bad-case`` shows four such failures. On runs port-17 and top-21 it wrote all 27 files. The SDC files source the sign-off tool's ``sdc.tcl`` for their mean-arrival reference, which is not part of the hand-off.
+``make handoff`` writes the views for integration into ``build/handoff`` from the final databases of both levels: the GDS of the partition alone and of the merged top, both levels' LEF abstracts, the partition's Liberty at slow, typical and fast with its mean insertion delay at each, both netlists, SPEF of both levels at both corners (one corner a session), the SDC of each mode of each level, the partition's budget table generated from ``signoff/pfu_port.toml``, and the flat timing reports at both corners with the worst path of each port group and instance. A manifest gives each file's size and SHA-256. The target fails when any file cannot be written or is empty, and ``make handoff-bad-case`` shows four such failures. On runs port-19 and top-23 it wrote all 27 files, and its check passed. The SDC files source the sign-off tool's ``sdc.tcl`` for their mean-arrival reference, which is not part of the hand-off.
 
-The hand-off also times a few arcs of the partition's Liberty against the same paths on the partition's final database at that corner, with its extracted wires and the SDC as the views read it (no input driver, no derate). Rising and falling transitions, on run port-17 (``build/handoff/liberty_check.rst`` has TT and the derated figures too):
+The hand-off also times a few arcs of the partition's Liberty against the same paths on the partition's final database at that corner, with its extracted wires and the SDC as the views read it (no input driver, no derate). Rising and falling transitions, on run port-19, whose figures are run port-17's to the tenth of a ps (``build/handoff/liberty_check.rst`` has TT and the derated figures too):
 
 .. list-table::
    :header-rows: 1
@@ -448,9 +451,9 @@ Limits of the views
 -------------------
 
 - The SRAMs' timing views are typical only. Their timing carries a 10% derate, so every timing figure here, and the partition's Liberty views, are estimates.
-- The partition's Liberty views are written by ``make port-views`` from its routed database, one corner a session, from the flow's extraction written as a SPEF and read back for that corner, without the clock port's driving cell. ``make handoff`` compares 16 arcs a corner with the partition's own timing of the same paths and found them within 1.2 ps on run port-17's database. The views carry no derate: the top derates their clock-to-output arcs as cell delays, but the partition's 5% on the paths behind its input pins and on its clock tree is not in their setup and hold arcs (about 21 ps at SS on ``inv_pasid[14]``, whose setup arc is -51.5 ps since the tree is longer than the path). The top's flow (not its sign-off) therefore asks 25 ps more setup at each partition clock pin, as clock uncertainty; flat timing is the check. The views give the input pins no transition limit, and the top's sign-off judges slew at the top's own pins only: the longest east-edge input wires reach a partition pin with up to 364 ps (``u_port0``'s ``cfg_wdata``, runs top-18 and top-19), which flat timing carries into the partition.
+- The partition's Liberty views are written by ``make port-views`` from its routed database, one corner a session, from the flow's extraction written as a SPEF and read back for that corner, without the clock port's driving cell. ``make handoff`` compares 16 arcs a corner with the partition's own timing of the same paths and found them within 1.2 ps on run port-19's database. The views carry no derate: the top derates their clock-to-output arcs as cell delays, but the partition's 5% on the paths behind its input pins and on its clock tree is not in their setup and hold arcs (about 21 ps at SS on ``inv_pasid[14]``, whose setup arc is -51.5 ps since the tree is longer than the path). The top's flow (not its sign-off) therefore asks 25 ps more setup at each partition clock pin, as clock uncertainty; flat timing is the check. The views give the input pins no transition limit, and the top's sign-off judges slew at the top's own pins only: the longest east-edge input wires reach a partition pin with up to 364 ps (``u_port0``'s ``cfg_wdata``, runs top-18 and top-19), which flat timing carries into the partition.
 - Each view has the mean arrival of the partition's registers from its clock pin beside it (``pfu_port_CORNER.latency``), which the top's trunk is balanced against. The views' own clock tree paths give only the earliest and the latest sink.
 - The partition's abstract blocks M1 to M6 over its whole outline, so the top routes over a partition only on M7 and above.
 - ASAP7 has no LVS deck and no antenna rules. Sign-off's lvs traces the GDS's metal to the cells' pins, and no antenna check has anything to judge.
-- Flat timing of run top-21 with run port-17 in its four places (``runs/flat_timing.rst``) covers the functional mode only. Shift mode was timed at each level alone.
-- The flow's clock tree, repair and routing steps run on 8 threads and do not repeat exactly. The same files built twice gave +7.4 ps (run port-14) and -2.5 ps (run port-15) of partition setup at sign-off, and the clock pins of the east partitions 20 ps after the west ones (run top-18) or within 4.4 ps of them (run top-21), so a rebuild of these views can differ from the ones described here by that much. The partition's last stage repairs small setup or hold misses of its routed block by threshold swaps, and the top's flow keeps 25 ps of extra setup at the partitions' inputs.
+- Flat timing of run top-23 with run port-19 in its four places (``runs/flat_timing.rst``) covers the functional mode only. Shift mode was timed at each level alone.
+- The flow's clock tree, repair and routing steps run on 8 threads and do not repeat exactly. The same files built twice gave +7.4 ps (run port-14) and -2.5 ps (run port-15) of partition setup at sign-off, and the clock pins of the east partitions 20 ps after the west ones (run top-18), within 4.4 ps of them (run top-21) or up to 19.1 ps after them (run top-23); on the other hand runs port-16 and port-19, from the same partition files on two machines, gave the same figures to the tenth of a ps, and run port-18 between them did not. A rebuild of these views can differ from the ones described here by that much. The last stage of each level repairs small setup or hold misses of its routed block by threshold swaps, and the top's flow keeps 25 ps of extra setup at the partitions' inputs.

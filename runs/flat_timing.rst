@@ -537,3 +537,46 @@ The lowest port slack is +10.0 ps of setup at ``u_port3``'s east-edge inputs at 
 port-15 and top-19) and +10.8 ps of hold at ``u_port1``'s ``out_ready`` at FF. The design's worst paths
 are +9.1 ps of setup at SS (the partitions' own worst, as in run port-17's sign-off) and +3.5 ps of hold
 at FF.
+
+Runs port-19 and top-23: the release run
+----------------------------------------
+
+``make flat-timing`` within the ``make signoff`` of the release (``runs/pfu_top_closure.rst``), on
+sign-off's netlists and parasitics of runs port-19 and top-23 (after the top's threshold swap), with the
+top's own reference register. Every port group of every instance meets its budget at both corners, and
+the design meets setup and hold (the script's own lines)::
+
+   slow: setup WNS 3.0 ps TNS 0.0 ps, hold WNS 19.6 ps TNS 0.0 ps
+     top port budgets of core_clk count from u_l2_cache.valid_bits[259]$_SDFFE_PP0P_/CLK (nearest the mean of the top's 3930 registers)
+     top port budgets of mgmt_clk count from u_reg_mgmt.request_wdata[1]$_DFFE_PP_/CLK (nearest the mean of the top's 90 registers)
+     group                        dir    budget ps     u_port0 setup/hold ps     u_port1 setup/hold ps     u_port2 setup/hold ps     u_port3 setup/hold ps
+     in_*                         inp          420               148.9/112.4               155.2/107.1                161.9/97.2                168.2/95.2
+     in_*                         out          420               257.3/246.6               253.1/250.2               242.5/260.0               236.8/265.4
+     rst_n                        inp          420               436.4/331.7               488.1/284.7               490.9/283.5               448.7/320.3
+     out_*                        inp          560                 44.0/79.6                 48.9/74.0                 69.5/55.7                 75.0/50.4
+     out_*                        out          520               143.4/154.6               137.5/159.4               126.9/169.5               123.3/173.0
+     miss_*/fill_*/inv_*/cfg_*    inp          550                68.9/272.8               215.6/189.7                99.0/288.4                35.1/382.2
+     miss_*/fill_*/inv_*/cfg_*    out          550               326.2/286.8               446.8/154.9               280.8/290.5               165.6/391.3
+     scan_*                       inp          500                 none/68.6                none/128.2                none/197.1                none/116.0
+     scan_*                       out          500                79.5/165.4                28.2/218.1                63.5/177.2                 3.0/253.1
+   fast: setup WNS 180.9 ps TNS 0.0 ps, hold WNS 3.2 ps TNS 0.0 ps
+     top port budgets of core_clk count from g_queue[0].u_fill_queue.storage[7][24]$_DFFE_PP_/CLK (nearest the mean of the top's 3930 registers)
+     top port budgets of mgmt_clk count from u_reg_mgmt.request_wdata[1]$_DFFE_PP_/CLK (nearest the mean of the top's 90 registers)
+     group                        dir    budget ps     u_port0 setup/hold ps     u_port1 setup/hold ps     u_port2 setup/hold ps     u_port3 setup/hold ps
+     in_*                         inp          420                364.2/34.3                369.1/29.2                373.9/23.2                379.9/19.0
+     in_*                         out          420               405.5/129.5               401.4/133.1               394.3/139.7               389.6/143.9
+     rst_n                        inp          420               700.9/152.2               733.9/121.9               739.5/115.7               714.1/137.6
+     out_*                        inp          560                238.6/24.5                243.0/19.6                 255.1/7.5                 259.1/3.2
+     out_*                        out          520                292.5/83.7                287.4/87.9                280.3/94.7                276.8/97.9
+     miss_*/fill_*/inv_*/cfg_*    inp          550               456.1/121.1                589.5/61.3               496.1/121.0               446.0/182.2
+     miss_*/fill_*/inv_*/cfg_*    out          550               604.1/160.5                692.4/83.1               580.3/165.4               503.5/230.7
+     scan_*                       inp          500                 none/25.3                 none/53.0                 none/94.1                 none/45.3
+     scan_*                       out          500                247.4/92.8               215.2/124.5               235.6/102.2               196.2/146.5
+
+The lowest port slack is +3.0 ps of setup at ``u_port3``'s scan outputs at SS, the path that missed by
+1.9 ps in the top's first sign-off of run top-23 and that the swap stage mended (+8.2 ps in the top's
+sign-off, which times the partition's view without the flat run's 5% on the partition's tree), and +3.2
+ps of hold at ``u_port3``'s ``out_*`` inputs at FF. ``u_port3``'s east-edge inputs read +35.1 ps at SS
+(+10.0 ps on run top-21). The design's worst paths are those two: +3.0 ps of setup at SS and +3.2 ps of
+hold at FF.
+

@@ -429,3 +429,43 @@ the standard cells' (taps included), without the macros. The records give the to
      - 0
      - 0 (router and sign-off)
      - 4,398 um2 (sign-off, the top's own cells)
+   * - ``pfu_port_closure.rst``
+     - port-18
+     - 98382f6, ``make signoff`` in a clean clone
+     - GDS and views; SIGNOFF PASS (29 passed, early run with its own ``--out``); lost with its machine
+     - +12.9 at sign-off
+     - 0
+     - +1.9 at sign-off
+     - 0
+     - 0 (router and sign-off)
+     - 5,077 um2 (sign-off)
+   * - ``pfu_top_closure.rst``
+     - top-22
+     - 98382f6, then d49eec8 (target density 0.65), run port-18's views
+     - placement diverged (``GPL-0305``) at 98382f6; at d49eec8 detailed route, stopped with its machine in the routed repair
+     - +16.5 after global route repair
+     - 0
+     - +6.5 after global route repair
+     - not read
+     - 0 (router)
+     - not measured
+   * - ``pfu_port_closure.rst``
+     - port-19
+     - 3f78d96 (partition files as at ebcc69e), ``make signoff`` in a clean clone
+     - GDS and views; SIGNOFF PASS (29 passed) within ``make signoff``, twice
+     - +9.1 at sign-off
+     - 0
+     - +2.9 at sign-off
+     - 0
+     - 0 (router and sign-off)
+     - 5,080 um2 (sign-off)
+   * - ``pfu_top_closure.rst``
+     - top-23
+     - 3f78d96, then ebcc69e (threshold swap stage), run port-19's views; the same ``make signoff``
+     - GDS; SIGNOFF PASS (30 passed) within ``make signoff``; flat timing and every project check pass
+     - +8.2 at sign-off (-1.9 before the swap)
+     - 0
+     - +3.4 at sign-off
+     - 0 (global route)
+     - 0 (router and sign-off)
+     - 4,192 um2 (sign-off, the top's own cells)

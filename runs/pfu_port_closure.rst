@@ -344,3 +344,86 @@ On run port-17's GDS, in the working checkout at 154a663 (whose ``build/`` named
 and top folders), ``signoff run signoff/pfu_port.toml -j 6 --record`` ended ``SIGNOFF PASS pfu_port: 28
 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with lock comparing the
 locked limits, and wrote its figures to ``runs/signoff.csv``; they are those above.
+
+Run port-18: make signoff in a clean clone
+------------------------------------------
+
+Run port-18 is the partition of ``make signoff PORT_THREADS=8 TOP_THREADS=8 SIGNOFF_JOBS=6`` in a clean
+clone of 98382f6, whose partition files are those of run port-17, with an empty build folder. Its
+stages ran once, from synthesis to the views, in 94 minutes. Flow figures (ps):
+
+=====================================  ===============  ===============
+stage                                  setup (SS)       hold (FF)
+=====================================  ===============  ===============
+clock tree and repair                  -1.9             +4.1
+global route and repair                -0.7             +3.0
+detailed route                         +2.5             -11.4
+routed repair, before                  -4.3             +0.7
+routed repair, repaired                +16.2            +10.0
+routed again                           +13.2            +1.9
+threshold swaps                        +13.2            +1.9 (no cell swapped)
+=====================================  ===============  ===============
+
+The routed repair added 328 hold buffers, and routing again ended with no violation. Hold after routing
+again was above the swap stage's 1 ps target, so that stage changed nothing. The flow again differed
+from runs port-16 and port-17 at 8 threads (routed again: +9.1 and -1.2 ps there).
+
+While the top was built, ``signoff run signoff/pfu_port.toml -j 4`` with its own ``--out`` in the clone,
+beside which the locked limits stand, ended ``SIGNOFF PASS pfu_port: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults``, and the same with ``--release``. Its figures:
+
+- setup +12.9 ps at SS (``out_ready`` to the clock-gate enable of north buffer 3), hold +1.9 ps at FF
+  (``u_ingress.inv_function_held[6]`` to the tag macro's write data, the path that the swaps mended on
+  run port-17); port skew 25.2 ps at SS against 50 ps, clock slew 34.5 ps at TT against 60 ps, the
+  worst data slew 295 ps at SS against 320 ps;
+- static drop 0.79% on VDD and 0.80% on VSS against 1.0%;
+- utilization 51.64% against 52%, die 14,699.5 um2 against 14,700 um2, standard-cell area 5,076.9 um2,
+  34,181 placed cells;
+- 28,380 cells after synthesis, power 53.0 mW on the bench's workload;
+- coverage 611 of 611 lines and 262 of 262 branches; mutants 26 of 30 and 20 of 20;
+- lock, drc, lvs (metal traced to the cells' pins), routing, equivalence, gate-level simulation,
+  crossings, the bench and the record (against run port-17's figures) pass.
+
+The top of the same ``make signoff`` (run top-22, ``runs/pfu_top_closure.rst``) failed at placement,
+and the machine stopped during the rerun of its routed repair. Run port-18's databases and GDS were lost
+with it, and its figures were not recorded in ``runs/signoff.csv``: they stand only above.
+
+Run port-19: the release run
+----------------------------
+
+Run port-19 is the partition of ``make signoff PORT_THREADS=8 TOP_THREADS=8 SIGNOFF_JOBS=6`` in a clean
+clone of 3f78d96 on a new machine, with an empty build folder; its partition files are those of runs
+port-17 and port-18. Its stages ran once, from synthesis to the views, in 85 minutes. Flow figures (ps):
+
+=====================================  ===============  ===============
+stage                                  setup (SS)       hold (FF)
+=====================================  ===============  ===============
+clock tree and repair                  -1.9             +4.1
+global route and repair                +0.3             +3.2
+detailed route                         +0.9             -11.0
+routed repair, before                  -6.3             +0.2
+routed repair, repaired                +18.1            +10.1
+routed again                           +9.1             -1.2
+threshold swaps                        +9.1             +2.9
+=====================================  ===============  ===============
+
+These are run port-16's figures to the tenth of a ps, and the swap stage changed the same two registers
+as on run port-17 (``u_ingress.inv_function_held[6]`` and ``[7]`` to RVT); run port-18, from the same
+files, had diverged at global routing. The routed repair added 361 hold buffers.
+
+Within that ``make signoff``, ``signoff run signoff/pfu_port.toml -j 6`` in the clone, beside which the
+locked limits stand, ended ``SIGNOFF PASS pfu_port: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``, with lock and the record (against run port-17's figures) passing. Its figures are run
+port-17's but for the mutants:
+
+- setup +9.1 ps at SS (``s2_entry[1]`` to ``u_tracker.count[11]``), hold +2.9 ps at FF (a scan path in
+  ``u_windows``); port skew 25.1 ps at SS against 50 ps, clock slew 35.6 ps at TT against 60 ps, the
+  worst data slew 261.7 ps at SS against 320 ps;
+- static drop 0.70% on VDD and 0.80% on VSS against 1.0%;
+- utilization 51.66% against 52%, die 14,699.5 um2 against 14,700 um2, standard-cell area 5,079.8 um2;
+- 28,380 cells after synthesis, power 53.0 mW on the bench's workload;
+- coverage 611 of 611 lines and 262 of 262 branches; mutants 27 of 30 and 20 of 20 (the bench's order
+  phase of 3f78d96 catches mutant 23 of the partition's draw);
+- drc, lvs (metal traced to the cells' pins), routing, equivalence, gate-level simulation, crossings and
+  the bench pass.
+

@@ -485,3 +485,118 @@ with status 2, for the top's record item above. In the clone, ``make port-gds po
 minutes (run port-16) and the last ``make signoff`` 117 minutes (the swap stage to the end of the
 checks, with the partition's stages after the repair made once more beside it, as
 ``runs/pfu_port_closure.rst`` says).
+
+Run top-22: placement diverged at the target density of the utilization
+-------------------------------------------------------------------------
+
+Run top-22 is the top of ``make signoff`` in the clone of run port-18 (8 threads), with the files of
+98382f6 and run port-18's views. Global placement stopped with ``GPL-0305`` (a step of NaN) near an
+overflow of 0.20, after it had raised the target density to the design's utilization, 0.603, above the
+0.60 that the script asked. Three trials from the same power-grid database, at 8 threads:
+
+=====================================  ==========================================================
+trial                                  result
+=====================================  ==========================================================
+the script as it was                   the same ``GPL-0305`` at the same iteration: the failure
+                                       repeats
+no routability mode                    diverged as well
+target density 0.65                    completed; one divergence detected after the second timing
+                                       pass (``GPL-0324``), from which it returned to overflow
+                                       0.189, as run top-21 did at 0.195; after detailed placement
+                                       setup +6.45 ps, hold -12.8 ps, HPWL 280,762 um (run top-21:
+                                       289,402)
+=====================================  ==========================================================
+
+d49eec8 sets the target density to 0.65 in ``flow/pfu_top/place.tcl``, and the same clone's ``make
+signoff`` after ``git pull`` ran the top again from placement, which gave the third trial's figures
+exactly. Flow figures (ps; setup with the 25 ps margin at the partitions' inputs):
+
+=====================================  ===============  ===============
+stage                                  setup (SS)       hold (FF)
+=====================================  ===============  ===============
+placement (target density 0.65)        +6.45            -12.8
+clock tree and repair                  -5.4             +3.7
+global route, before repair            -25.9            -6.7
+global route, repaired                 +16.5            +6.5
+=====================================  ===============  ===============
+
+Global routing's wire length was 404,377 um (run top-21: 415,421), and detailed routing ended with no
+violation. The machine stopped during the routed repair, and the run's databases were lost; the release
+was built again from a clean clone (run top-23).
+
+Run top-23: the release run
+---------------------------
+
+Run top-23 is the top of ``make signoff PORT_THREADS=8 TOP_THREADS=8 SIGNOFF_JOBS=6`` in the clean clone
+of 3f78d96 of run port-19, with run port-19's views and the target density of 0.65. From the views to
+the routed repair it took about 50 minutes. Flow figures (ps; setup with the 25 ps margin at the
+partitions' inputs):
+
+=====================================  ===============  ===============
+stage                                  setup (SS)       hold (FF)
+=====================================  ===============  ===============
+placement (target density 0.65)        -1.2             -13.0
+clock tree and repair                  -4.4             +3.6
+global route, before repair            -32.6            -1.4
+global route, repaired                 +12.2            +5.2
+detailed route (no violation)          +13.2            +3.7
+routed repair, repaired                +13.2            +5.5
+routed again                           -2.1             +3.4
+threshold swaps (4485dad)              +8.0             +3.4
+final database, extracted again        +9.5             +3.4
+=====================================  ===============  ===============
+
+Global placement again detected one divergence (``GPL-0324``) and returned to overflow 0.192, as on run
+top-22. Global routing ended with no overflow, and its wire length was 404,670 um after its repair (run
+top-21: 415,421). The first sign-off
+of the same ``make signoff``, on the GDS without the swap stage, ended ``SIGNOFF FAIL pfu_top (not signed
+off): 28 passed; failed: slack, record``:
+
+- slack: ``output_setup/func/SS`` -1.9 ps, ``u_port3/scan_out[7]`` to the top's ``scan_out[31]``, the
+  one endpoint of 848 that missed. The path is the partition's scan output (602 ps from the partition's
+  clock pin in its view), a repeater ``wire7436`` (BUFx6f, RVT) and the output buffer, against the
+  functional mode's 500 ps output delay. The flow had read +13.2 ps after its repair and -2.1 ps after
+  routing every signal wire again, which is the step where the top's figures move between runs;
+- record: the top's cell area, 4,191.6 um2 against 4,397.7 um2 for run top-21 (allowed 88), and its
+  wire length, 350,203 um against 360,554 um (allowed 7,210): the denser placement of d49eec8 and the
+  repair buffers that it no longer needed.
+
+Every other item passed, lock, drc, lvs, levels and the mutants among them. 4485dad adds a stage after
+the routed repair, ``flow/pfu_top/touchup.tcl``, which swaps LVT and RVT cells of one layout on the
+paths that miss, as the partition's last stage does; tried first on a copy of this database in a
+scratch folder, it swapped ``wire7436`` to LVT (+8.0 ps in the flow) and nothing else.
+``signoff run signoff/pfu_top.toml -j 6 --only placement,routing --record`` on the same GDS renewed
+those two figures in ``runs/signoff.csv`` (ebcc69e). That clone then stopped its ``make signoff`` during
+the project's checks, took the two commits with ``git pull``, and ran ``make signoff`` again: make
+rebuilt nothing of the partition and ran the top's new stage, the finish and the GDS, then both levels'
+sign-off and the project's checks.
+
+In that ``make signoff``, ``signoff run signoff/pfu_port.toml -j 6`` ended ``SIGNOFF PASS pfu_port: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults`` (run port-19's figures, above in
+``runs/pfu_port_closure.rst``), and ``signoff run signoff/pfu_top.toml -j 6`` ended::
+
+   SIGNOFF PASS pfu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with lock, levels (on the partition's report of the same run) and the record passing. Its figures:
+
+- setup +8.2 ps at SS on the path above (reg-to-reg +16.8 ps, ``u_l2_cache.result_key[15]`` to
+  ``u_walker.walk_key[1][18]``), hold +3.4 ps at FF (a scan path between two fill queues); port skew
+  16.4 ps at SS against 50 ps; the worst data slew 293.0 ps at SS (``wire7038/A``) against 320 ps;
+- static drop 1.44% on VDD and 1.63% on VSS against 2.0%;
+- 26,602 cells after synthesis (23,964 without buffers and ties), 4,191.6 um2 of the top's own cells,
+  die 89,790 um2 against 90,000 um2; power 263.4 mW on the bench's workload, each partition counted at
+  its own 53.0 mW;
+- drc, lvs, routing, equivalence, gate-level simulation, coverage (1,186 of 1,188 lines, 501 of 502
+  branches) and mutants (29 of 30, 17 of 20) pass.
+
+The project's checks within the second part all passed: ``make scan-sim-port`` (8 chains, 6,363 flops,
+2,053 bits compared) and ``make scan-sim-top`` (36 chains, 29,468 flops, 26,908 bits compared), ``make
+scan-reach`` at both levels, ``make xcheck`` (RTL and netlist), ``make slvt`` (0% SLVT over 167,818
+cells: 34,217 in each partition, 30,950 in the top), ``make ir-split`` (2.144% on VDD and 2.433% on VSS
+against 3%), ``make flat-timing`` (every port group; ``runs/flat_timing.rst``) and ``make
+top-clock-report`` at the clock tree stage. ``make signoff`` ended with status 0. In the same clone
+afterwards, ``make top-clock-report TOP_CLOCK_STAGE=final`` gave the arrivals in ``doc/integration.rst``
+(the top's facing registers 10.7 to 29.6 ps before the partitions' registers, the east partitions'
+clock pins up to 19.1 ps after the west ones' at SS), ``make handoff`` wrote all 27 files with its
+Liberty check passing (48 arcs within 1.2 ps), and ``make top-image`` drew the README's picture.
+
