@@ -600,3 +600,8 @@ afterwards, ``make top-clock-report TOP_CLOCK_STAGE=final`` gave the arrivals in
 clock pins up to 19.1 ps after the west ones' at SS), ``make handoff`` wrote all 27 files with its
 Liberty check passing (48 arcs within 1.2 ps), and ``make top-image`` drew the README's picture.
 
+On the same GDS of both levels, in the same clone at 8b43057, ``signoff run signoff/pfu_port.toml -j 3
+--release`` ended ``SIGNOFF PASS pfu_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`` and ``signoff run signoff/pfu_top.toml -j 4 --release`` ended ``SIGNOFF PASS pfu_top: 30 passed;
+not applicable: frozen, antenna, rebuilt, faults``, each with its own ``--out``.
+

@@ -6,7 +6,7 @@ Jindabyne-PFU is the PASID redirect and filtering unit for the four PCIe Gen5 x1
 
 The top of run top-23 as `make top-image` draws it: the four partitions as their abstracts with their signal pins, the six macros of the centre column (orange) and the top's own cells (blue) in the column and along the south band.
 
-Both levels are signed off. Release 1.0 is the commit that records this (tag `v1.0`); its design files are those of ebcc69e. Its figures come from one `make signoff PORT_THREADS=8 TOP_THREADS=8 SIGNOFF_JOBS=6` in a clean clone of the repository with an empty build folder (runs port-19 and top-23), which ended with exit status 0: `SIGNOFF PASS pfu_port: 29 passed` and `SIGNOFF PASS pfu_top: 30 passed`, lock, record and levels among them, and every project check passed. That `make signoff` ran in two parts, both in the same clone, as `runs/pfu_top_closure.rst` gives. The first, from 3f78d96, built both levels; the top's sign-off missed setup by 1.9 ps at one output (`scan_out[31]`), and its record item found the top's cell area and wire length moved by the denser placement of d49eec8. 4485dad then added a threshold-swap stage after the top's routed repair, and ebcc69e renewed those two recorded figures with `signoff run --record --only placement,routing` on the first part's GDS. After `git pull`, the second part rebuilt nothing of the partition, ran the top from the new stage to its GDS, and ran both sign-offs and the checks. Flat timing meets every budget at every instance's ports at both corners and over the whole design (lowest +3.0 ps of setup and +3.2 ps of hold), and the two levels' drops add to 2.14% (VDD) and 2.43% (VSS) against 3%. Earlier, runs port-14 and top-18 (f74f762) and runs port-17 and top-21 (1805bc6) were each signed off by `signoff run --record` after a `make signoff` whose top sign-off had missed.
+Both levels are signed off. Release 1.0 is the commit that records this (tag `v1.0`); its design files are those of ebcc69e. Its figures come from one `make signoff PORT_THREADS=8 TOP_THREADS=8 SIGNOFF_JOBS=6` in a clean clone of the repository with an empty build folder (runs port-19 and top-23), whose last part ended with exit status 0: `SIGNOFF PASS pfu_port: 29 passed` and `SIGNOFF PASS pfu_top: 30 passed`, lock, record and levels among them, and every project check passed. That `make signoff` ran in two parts, both in the same clone, as `runs/pfu_top_closure.rst` gives. The first, from 3f78d96, built both levels and was stopped during the project's checks, which the second part ran again; the top's sign-off missed setup by 1.9 ps at one output (`scan_out[31]`), and its record item found the top's cell area and wire length moved by the denser placement of d49eec8. 4485dad then added a threshold-swap stage after the top's routed repair, and ebcc69e renewed those two recorded figures with `signoff run --record --only placement,routing` on the first part's GDS. After `git pull`, the second part rebuilt nothing of the partition, ran the top from the new stage to its GDS, and ran both sign-offs and the checks. On the same GDS, `signoff run --release` at 8b43057 gave `SIGNOFF PASS pfu_port: 29 passed` and `SIGNOFF PASS pfu_top: 30 passed` with nothing open. Flat timing meets every budget at every instance's ports at both corners and over the whole design (lowest +3.0 ps of setup and +3.2 ps of hold), and the two levels' drops add to 2.14% (VDD) and 2.43% (VSS) against 3%. Earlier, runs port-14 and top-18 (f74f762) and runs port-17 and top-21 (1805bc6) were each signed off by `signoff run --record` after a `make signoff` whose top sign-off had missed.
 
 ## Targets and results
 
@@ -67,7 +67,7 @@ The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), 
 make ci
 ```
 
-This is what `.ci/run` calls. It runs the reference model's self-test; `signoff run --only lock,design,bench,coverage,mutants` on `pfu_top` and `--only lock,design,bench,coverage` on `pfu_port`; the four-state simulation in Icarus (`make xcheck`); the partition flow through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan check on the placed partition; and `signoff run --early` on the placed partition and on the top's synthesized netlist. On clean clones with an empty HOME and a bare environment it took 9 minutes 32 s at 3f78d96 (while the release's partition run used 8 of the 15 cores); the top's synthesis takes under 2 minutes.
+This is what `.ci/run` calls. It runs the reference model's self-test; `signoff run --only lock,design,bench,coverage,mutants` on `pfu_top` and `--only lock,design,bench,coverage` on `pfu_port`; the four-state simulation in Icarus (`make xcheck`); the partition flow through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan check on the placed partition; and `signoff run --early` on the placed partition and on the top's synthesized netlist. On clean clones with an empty HOME and a bare environment it took 9 minutes 32 s at 3f78d96 (while the release's partition run used 8 of the 15 cores) and 8 minutes 58 s at 8b43057 (beside two sign-off runs); the top's synthesis takes under 2 minutes.
 
 `make signoff` rebuilds both levels from the committed files to GDS and views, runs the full `signoff run` on each, then the scan shift simulation at both levels, the four-state simulation, the SLVT share, the sum of the two levels' IR drops, flat timing across the hierarchy and the clock report. It runs outside CI. In a clean clone it gave runs port-19 and top-23, the release's figures: the partition from synthesis to its views in 85 minutes on 15 cores, the top to its first GDS in about 50 minutes more and the two sign-offs in about 40; the second part, from the top's swap stage through both sign-offs and every check, took 52 minutes. Earlier, the working checkout gave runs port-14 and top-18, a clean clone of the same files runs port-15 and top-19, which did not sign off, and clones gave runs port-17 and top-21 and, on a machine that stopped, runs port-18 and top-22. The top's clock report target rebuilds the top from synthesis when an RTL file is newer than its netlist, even by its date alone. No row of `signoff/pending` starts with `tool:`, as no check of the command itself was found wrong.
 
