@@ -100,7 +100,7 @@ PORT_VIEWS := $(PORT_BUILD)/views
 
 port-views: $(PORT_VIEWS)/pfu_port.lef
 
-$(PORT_VIEWS)/pfu_port.lef: $(PORT_BUILD)/final.odb $(PORT_FLOW)/views.tcl $(PORT_COMMON)
+$(PORT_VIEWS)/pfu_port.lef: $(PORT_BUILD)/final.odb $(PORT_FLOW)/views.tcl flow/view_limits.tcl $(PORT_COMMON)
 	mkdir -p $(PORT_VIEWS)
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner $(PORT_STAGE) $(PORT_FLOW)/views.tcl > $(PORT_VIEWS)/$$corner.log 2>&1 || { tail -20 $(PORT_VIEWS)/$$corner.log; exit 1; }; \

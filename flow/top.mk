@@ -23,7 +23,7 @@ TOP_VIEW_NAMES = pfu_port.lef pfu_port_slow.lib pfu_port_typical.lib pfu_port_fa
   pfu_port_slow.latency pfu_port_typical.latency pfu_port_fast.latency
 TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,$(TOP_VIEW_NAMES))
 TOP_ROUTED_VIEWS = $(wildcard $(addprefix $(TOP_PORT_VIEWS)/,$(filter %.lib,$(TOP_VIEW_NAMES))))
-TOP_VIEW_INPUTS = $(if $(TOP_ROUTED_VIEWS),$(TOP_ROUTED_VIEWS),$(TOP_SCRIPTS)/port_views.tcl constraints/pfu_port/func.sdc $(TOP_PORT_ODB))
+TOP_VIEW_INPUTS = $(if $(TOP_ROUTED_VIEWS),$(TOP_ROUTED_VIEWS),$(TOP_SCRIPTS)/port_views.tcl flow/view_limits.tcl constraints/pfu_port/func.sdc $(TOP_PORT_ODB))
 
 $(TOP_VIEW_FILES) &: $(TOP_VIEW_INPUTS)
 	mkdir -p $(TOP_VIEWS)

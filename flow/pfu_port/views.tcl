@@ -19,3 +19,6 @@ close $latency
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/pfu_port.lef
 }
+
+source [file dirname $::env(PORT_FLOW)]/view_limits.tcl
+write_view_limits $views/pfu_port_$view_corner.lib

@@ -59,3 +59,6 @@ close $latency
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers pfu_port.lef
 }
+
+source $::env(PROJECT_DIR)/flow/view_limits.tcl
+write_view_limits pfu_port_$corner.lib
