@@ -130,6 +130,11 @@ set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
+# constraints added for a bad case, before the parasitics are read again so that their loads count
+if {$::env(FLAT_EXTRA_SDC) ne ""} {
+  source $::env(FLAT_EXTRA_SDC)
+}
+
 # the partition's macros have a typical view only; the top's SDC derates its own macros, the partition's
 # SDC these, so the flat run applies the partition's 10% here
 foreach macro $::env(FLAT_PARTITION_MACROS) {
@@ -239,4 +244,120 @@ foreach instance $::env(FLAT_INSTANCES) {
   }
 }
 close $paths
+
+# OpenSTA's own slew and capacitance checks of the leaf pins on one net, with its limits (the SDC's,
+# the Liberty pin's or the library's default), converted from the report's units to seconds and farads
+proc net_limits {net} {
+  set name [get_full_name $net]
+  if {[info exists ::net_limits($name)]} {
+    return $::net_limits($name)
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -verbose -net $net -max_count 1000000 -digits 4
+  set text [sta::redirect_string_end]
+  set checks {}
+  set pin ""
+  foreach line [split $text \n] {
+    if {[regexp {^Pin (\S+)} $line -> pin]} continue
+    if {[regexp {^max (slew|capacitance)\s+(\S+)$} $line -> kind limit]} {
+      dict set checks $pin $kind limit [to_si $kind $limit]
+    } elseif {[regexp {^(slew|capacitance)\s+(\S+)$} $line -> kind value]} {
+      dict set checks $pin $kind value [to_si $kind $value]
+    }
+  }
+  set ::net_limits($name) $checks
+  return $checks
+}
+
+proc to_si {kind value} {
+  if {$kind eq "slew"} {
+    return [format %.4e [sta::time_ui_sta $value]]
+  }
+  return [format %.4e [sta::capacitance_ui_sta $value]]
+}
+
+# a pin without a limit still reports its slew
+proc pin_slew {pin} {
+  set value [get_property $pin slew_max]
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return none
+  }
+  return [to_si slew $value]
+}
+
+proc check_field {checks pin kind field} {
+  if {[dict exists $checks $pin $kind $field]} {
+    return [dict get $checks $pin $kind $field]
+  }
+  return none
+}
+
+# OpenSTA applies a library's default_max_transition to output pins only, so an input pin without a
+# limit of its own (the fakeram macros' inputs) takes its library's default from the Liberty file here
+array set default_transition $::env(FLAT_DEFAULT_TRANSITION)
+
+# every leaf pin and top port on the net through a partition pin, on both sides of it
+proc boundary_report {instance pin group} {
+  set leaves {}
+  set drivers {}
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_hierarchical]} continue
+    set name [get_full_name $other]
+    set side [expr {[string first $instance/ $name] == 0 ? "inside" : "outside"}]
+    set role [expr {[$other is_driver] ? "driver" : "load"}]
+    set net [expr {[$other is_top_level_port] ? [[$other term] net] : [$other net]}]
+    set checks [net_limits $net]
+    set slew [check_field $checks $name slew value]
+    if {$slew eq "none"} {
+      set slew [pin_slew $other]
+    }
+    set limit [check_field $checks $name slew limit]
+    set source [expr {$limit eq "none" ? "none" : "sta"}]
+    if {$limit eq "none" && ![$other is_top_level_port]} {
+      set cell [get_property [$other instance] ref_name]
+      if {[info exists ::default_transition($cell)]} {
+        set limit $::default_transition($cell)
+        set source default
+      }
+    }
+    lappend leaves "$name $side $role $slew $limit $source"
+    if {$role eq "driver"} {
+      lappend drivers "$name $side [check_field $checks $name capacitance value] [check_field $checks $name capacitance limit]"
+    }
+  }
+  $connected finish
+  set full [get_full_name $pin]
+  puts "flat boundary $full $group [get_property $pin direction] [llength $leaves] [llength $drivers]"
+  foreach leaf $leaves {
+    puts "flat leaf $full $leaf"
+  }
+  foreach driver $drivers {
+    puts "flat drive $full $driver"
+  }
+}
+
+# every pin of each partition, in the first group whose pattern names it
+foreach instance $::env(FLAT_INSTANCES) {
+  set groups [dict create]
+  foreach {group patterns} $::env(FLAT_SLEW_GROUPS) {
+    foreach pattern $patterns {
+      foreach pin [get_pins -quiet $instance/$pattern] {
+        if {![dict exists $groups [get_full_name $pin]]} {
+          dict set groups [get_full_name $pin] [list $pin $group]
+        }
+      }
+    }
+  }
+  foreach pin [get_pins -quiet $instance/*] {
+    if {![dict exists $groups [get_full_name $pin]]} {
+      dict set groups [get_full_name $pin] [list $pin other]
+    }
+  }
+  puts "flat boundaries $instance [dict size $groups]"
+  dict for {name entry} $groups {
+    boundary_report $instance {*}$entry
+  }
+}
 puts "flat done"
