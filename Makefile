@@ -6,6 +6,20 @@ export TMPDIR ?= /tmp
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
+# A stage depends on a stamp of its committed sources, their sha256 sums, which is rewritten only when
+# they change, so a checkout that touches a file without changing it redoes nothing. A new stamp takes
+# the date of its newest source, to judge an existing build by date once. The + runs the recipe under
+# make -n and -q too, so that a dry run shows only what a change redoes
+STAMPS := build/stamps
+
+$(STAMPS)/%: FORCE
+	+@$(if $(filter-out FORCE,$^),,$(error no sources named for $@))mkdir -p $(@D); set -- $(filter-out FORCE,$^); \
+	sha256sum "$$@" | cmp -s - $@ || if test -f $@; then sha256sum "$$@" > $@; \
+	else sha256sum "$$@" > $@ && touch -r "$$(ls -t "$$@" | head -1)" $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 include flow/port.mk
 include flow/top.mk
 include flow/verif.mk

@@ -25,62 +25,68 @@ port-pdn: $(PORT_BUILD)/pdn.odb
 port-place: $(PORT_BUILD)/placed.odb
 
 # the cells barred from synthesis, rewritten only when they change, so that other edits to this file
-# leave the netlist alone
+# leave the netlist alone. It is written under make -n too, as the stamps are
 $(PORT_BUILD)/synth.settings: FORCE
-	@mkdir -p $(PORT_BUILD)
-	@echo '$(PORT_DONT_USE)' | cmp -s - $@ || echo '$(PORT_DONT_USE)' > $@
-
-.PHONY: FORCE
-FORCE:
+	+@mkdir -p $(PORT_BUILD)
+	+@echo '$(PORT_DONT_USE)' | cmp -s - $@ || echo '$(PORT_DONT_USE)' > $@
 
 # a failed synthesis runs once more, as the top's does, for the same Yosys crash
-$(PORT_BUILD)/synth.odb: $(PORT_FLOW)/config.mk $(PORT_BUILD)/synth.settings constraints/pfu_port/func.sdc \
-                         $(wildcard rtl/common/*.sv) $(PORT_RTL)
+$(STAMPS)/port-synth: $(PORT_FLOW)/config.mk constraints/pfu_port/func.sdc $(wildcard rtl/common/*.sv) $(PORT_RTL)
+$(PORT_BUILD)/synth.odb: $(PORT_BUILD)/synth.settings $(STAMPS)/port-synth
 	mkdir -p $(PORT_BUILD)
 	$(PORT_ORFS_MAKE) clean_synth
 	$(PORT_ORFS_MAKE) synth || { echo "partition synthesis stopped, once more from clean"; $(PORT_ORFS_MAKE) clean_synth; $(PORT_ORFS_MAKE) synth; }
 	cp $(PORT_SYNTH)/1_synth.odb $@
 	cp $(PORT_SYNTH)/1_2_yosys.v $(PORT_BUILD)/synth.v
 
-$(PORT_BUILD)/floorplan.odb: $(PORT_BUILD)/synth.odb $(PORT_FLOW)/floorplan.tcl $(PORT_FLOW)/scan.tcl $(PORT_COMMON)
+$(STAMPS)/port-floorplan: $(PORT_FLOW)/floorplan.tcl $(PORT_FLOW)/scan.tcl $(PORT_COMMON)
+$(PORT_BUILD)/floorplan.odb: $(PORT_BUILD)/synth.odb $(STAMPS)/port-floorplan
 	$(PORT_STAGE) $(PORT_FLOW)/floorplan.tcl > $(PORT_BUILD)/floorplan.log 2>&1 || { tail -20 $(PORT_BUILD)/floorplan.log; exit 1; }
 
-$(PORT_BUILD)/pdn.odb: $(PORT_BUILD)/floorplan.odb $(PORT_FLOW)/pdn.tcl $(PORT_COMMON)
+$(STAMPS)/port-pdn: $(PORT_FLOW)/pdn.tcl $(PORT_COMMON)
+$(PORT_BUILD)/pdn.odb: $(PORT_BUILD)/floorplan.odb $(STAMPS)/port-pdn
 	$(PORT_STAGE) $(PORT_FLOW)/pdn.tcl > $(PORT_BUILD)/pdn.log 2>&1 || { tail -20 $(PORT_BUILD)/pdn.log; exit 1; }
 
-$(PORT_BUILD)/placed.odb: $(PORT_BUILD)/pdn.odb $(PORT_FLOW)/place.tcl $(PORT_FLOW)/scan.tcl $(PORT_COMMON)
+$(STAMPS)/port-place: $(PORT_FLOW)/place.tcl $(PORT_FLOW)/scan.tcl $(PORT_COMMON)
+$(PORT_BUILD)/placed.odb: $(PORT_BUILD)/pdn.odb $(STAMPS)/port-place
 	$(PORT_STAGE) $(PORT_FLOW)/place.tcl > $(PORT_BUILD)/place.log 2>&1 || { tail -20 $(PORT_BUILD)/place.log; exit 1; }
 
 port-cts: $(PORT_BUILD)/cts.odb
 
-$(PORT_BUILD)/cts.odb: $(PORT_BUILD)/placed.odb $(PORT_FLOW)/cts.tcl $(PORT_COMMON)
+$(STAMPS)/port-cts: $(PORT_FLOW)/cts.tcl $(PORT_COMMON)
+$(PORT_BUILD)/cts.odb: $(PORT_BUILD)/placed.odb $(STAMPS)/port-cts
 	$(PORT_STAGE) $(PORT_FLOW)/cts.tcl > $(PORT_BUILD)/cts.log 2>&1 || { tail -20 $(PORT_BUILD)/cts.log; exit 1; }
 
 port-groute: $(PORT_BUILD)/groute.odb
 port-route: $(PORT_BUILD)/droute.odb
 
-$(PORT_BUILD)/groute.odb: $(PORT_BUILD)/cts.odb $(PORT_FLOW)/groute.tcl $(PORT_COMMON)
+$(STAMPS)/port-groute: $(PORT_FLOW)/groute.tcl $(PORT_COMMON)
+$(PORT_BUILD)/groute.odb: $(PORT_BUILD)/cts.odb $(STAMPS)/port-groute
 	$(PORT_STAGE) $(PORT_FLOW)/groute.tcl > $(PORT_BUILD)/groute.log 2>&1 || { tail -20 $(PORT_BUILD)/groute.log; exit 1; }
 
-$(PORT_BUILD)/droute.odb: $(PORT_BUILD)/groute.odb $(PORT_FLOW)/droute.tcl $(PORT_COMMON)
+$(STAMPS)/port-droute: $(PORT_FLOW)/droute.tcl $(PORT_COMMON)
+$(PORT_BUILD)/droute.odb: $(PORT_BUILD)/groute.odb $(STAMPS)/port-droute
 	$(PORT_STAGE) $(PORT_FLOW)/droute.tcl > $(PORT_BUILD)/droute.log 2>&1 || { tail -20 $(PORT_BUILD)/droute.log; exit 1; }
 
 # timing repair on the routed database, its cells legalised around the routed ones and their nets routed again
 port-eco: $(PORT_BUILD)/eco.odb
 
-$(PORT_BUILD)/eco.odb: $(PORT_BUILD)/droute.odb $(PORT_FLOW)/eco.tcl $(PORT_COMMON)
+$(STAMPS)/port-eco: $(PORT_FLOW)/eco.tcl $(PORT_COMMON)
+$(PORT_BUILD)/eco.odb: $(PORT_BUILD)/droute.odb $(STAMPS)/port-eco
 	$(PORT_STAGE) $(PORT_FLOW)/eco.tcl > $(PORT_BUILD)/eco.log 2>&1 || { tail -20 $(PORT_BUILD)/eco.log; exit 1; }
 
 # the last misses of the routed block repaired by threshold swaps alone, with no placement or routing
 port-touchup: $(PORT_BUILD)/touchup.odb
 
-$(PORT_BUILD)/touchup.odb: $(PORT_BUILD)/eco.odb $(PORT_FLOW)/touchup.tcl $(PORT_COMMON)
+$(STAMPS)/port-touchup: $(PORT_FLOW)/touchup.tcl $(PORT_COMMON)
+$(PORT_BUILD)/touchup.odb: $(PORT_BUILD)/eco.odb $(STAMPS)/port-touchup
 	@test -s $(PORT_BUILD)/reports/eco_after.spef || { echo "no extraction of the routed repair's database"; exit 1; }
 	$(PORT_STAGE) $(PORT_FLOW)/touchup.tcl > $(PORT_BUILD)/touchup.log 2>&1 || { tail -20 $(PORT_BUILD)/touchup.log; exit 1; }
 
 port-gds: $(PORT_BUILD)/final.gds
 
-$(PORT_BUILD)/final.odb: $(PORT_BUILD)/touchup.odb $(PORT_FLOW)/finish.tcl $(PORT_COMMON)
+$(STAMPS)/port-finish: $(PORT_FLOW)/finish.tcl $(PORT_COMMON)
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/touchup.odb $(STAMPS)/port-finish
 	$(PORT_STAGE) $(PORT_FLOW)/finish.tcl > $(PORT_BUILD)/finish.log 2>&1 || { tail -20 $(PORT_BUILD)/finish.log; exit 1; }
 
 # the platform's layer map and LEFs in a run-time copy of its KLayout technology, with the LEF paths
@@ -100,7 +106,8 @@ PORT_VIEWS := $(PORT_BUILD)/views
 
 port-views: $(PORT_VIEWS)/pfu_port.lef
 
-$(PORT_VIEWS)/pfu_port.lef: $(PORT_BUILD)/final.odb $(PORT_FLOW)/views.tcl $(PORT_COMMON)
+$(STAMPS)/port-views: $(PORT_FLOW)/views.tcl flow/view_limits.tcl $(PORT_COMMON)
+$(PORT_VIEWS)/pfu_port.lef: $(PORT_BUILD)/final.odb $(STAMPS)/port-views
 	mkdir -p $(PORT_VIEWS)
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner $(PORT_STAGE) $(PORT_FLOW)/views.tcl > $(PORT_VIEWS)/$$corner.log 2>&1 || { tail -20 $(PORT_VIEWS)/$$corner.log; exit 1; }; \

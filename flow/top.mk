@@ -23,7 +23,9 @@ TOP_VIEW_NAMES = pfu_port.lef pfu_port_slow.lib pfu_port_typical.lib pfu_port_fa
   pfu_port_slow.latency pfu_port_typical.latency pfu_port_fast.latency
 TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,$(TOP_VIEW_NAMES))
 TOP_ROUTED_VIEWS = $(wildcard $(addprefix $(TOP_PORT_VIEWS)/,$(filter %.lib,$(TOP_VIEW_NAMES))))
-TOP_VIEW_INPUTS = $(if $(TOP_ROUTED_VIEWS),$(TOP_ROUTED_VIEWS),$(TOP_SCRIPTS)/port_views.tcl constraints/pfu_port/func.sdc $(TOP_PORT_ODB))
+TOP_VIEW_INPUTS = $(if $(TOP_ROUTED_VIEWS),$(TOP_ROUTED_VIEWS),$(STAMPS)/top-views $(TOP_PORT_ODB))
+
+$(STAMPS)/top-views: $(TOP_SCRIPTS)/port_views.tcl flow/view_limits.tcl constraints/pfu_port/func.sdc
 
 $(TOP_VIEW_FILES) &: $(TOP_VIEW_INPUTS)
 	mkdir -p $(TOP_VIEWS)
@@ -45,7 +47,8 @@ top-views: $(TOP_VIEW_FILES)
 # the partition's pins, not its timing, shape the top's netlist: a new view does not resynthesise it.
 # Yosys once stopped here with a heap error in opt_clean (free(): unaligned chunk) and passed on the next
 # try with the same inputs, so a failed synthesis runs once more, and a second failure stops the build
-$(TOP_DIR)/synth.v: $(TOP_RTL) $(wildcard rtl/common/*.sv) $(TOP_CONFIG) $(TOP_SDC) | $(TOP_VIEW_FILES)
+$(STAMPS)/top-synth: $(TOP_RTL) $(wildcard rtl/common/*.sv) $(TOP_CONFIG) $(TOP_SDC)
+$(TOP_DIR)/synth.v: $(STAMPS)/top-synth | $(TOP_VIEW_FILES)
 	mkdir -p $(TOP_DIR)
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth || { echo "top synthesis stopped, once more from clean"; $(TOP_ORFS) clean_synth; $(TOP_ORFS) synth; }
@@ -53,52 +56,61 @@ $(TOP_DIR)/synth.v: $(TOP_RTL) $(wildcard rtl/common/*.sv) $(TOP_CONFIG) $(TOP_S
 
 top-synth: $(TOP_DIR)/synth.v
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(TOP_VIEW_FILES) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/setup.tcl $(TOP_SCRIPTS)/scan.tcl $(TOP_SDC)
+$(STAMPS)/top-floorplan: $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/setup.tcl $(TOP_SCRIPTS)/scan.tcl $(TOP_SDC)
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(TOP_VIEW_FILES) $(STAMPS)/top-floorplan
 	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/floorplan.tcl > $(TOP_DIR)/floorplan.log 2>&1 || { tail -20 $(TOP_DIR)/floorplan.log; exit 1; }
 
 top-floorplan: $(TOP_DIR)/floorplan.odb
 
-$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb $(TOP_SCRIPTS)/pdn.tcl $(TOP_SCRIPTS)/setup.tcl
+$(STAMPS)/top-pdn: $(TOP_SCRIPTS)/pdn.tcl $(TOP_SCRIPTS)/setup.tcl
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/floorplan.odb $(STAMPS)/top-pdn
 	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/pdn.tcl > $(TOP_DIR)/pdn.log 2>&1 || { tail -20 $(TOP_DIR)/pdn.log; exit 1; }
 
 top-pdn: $(TOP_DIR)/pdn.odb
 
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan.tcl $(TOP_SCRIPTS)/setup.tcl
+$(STAMPS)/top-place: $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan.tcl $(TOP_SCRIPTS)/setup.tcl
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/pdn.odb $(STAMPS)/top-place
 	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/place.tcl > $(TOP_DIR)/place.log 2>&1 || { tail -20 $(TOP_DIR)/place.log; exit 1; }
 
 top-place: $(TOP_DIR)/placed.odb
 
 # the trunk and the column's tree, then repair against the tree's arrivals
-$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock.tcl $(TOP_SCRIPTS)/setup.tcl
+$(STAMPS)/top-cts: $(TOP_SCRIPTS)/cts.tcl $(TOP_SCRIPTS)/clock.tcl $(TOP_SCRIPTS)/setup.tcl
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/placed.odb $(STAMPS)/top-cts
 	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/cts.tcl > $(TOP_DIR)/cts.log 2>&1 || { tail -20 $(TOP_DIR)/cts.log; exit 1; }
 
 top-cts: $(TOP_DIR)/cts.odb
 
-$(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/setup.tcl $(TOP_SCRIPTS)/congestion_map.py
+$(STAMPS)/top-groute: $(TOP_SCRIPTS)/groute.tcl $(TOP_SCRIPTS)/setup.tcl $(TOP_SCRIPTS)/congestion_map.py
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/cts.odb $(STAMPS)/top-groute
 	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/groute.tcl > $(TOP_DIR)/groute.log 2>&1 || { tail -20 $(TOP_DIR)/groute.log; exit 1; }
 
 top-groute: $(TOP_DIR)/groute.odb
 
-$(TOP_DIR)/droute.odb: $(TOP_DIR)/groute.odb $(TOP_SCRIPTS)/droute.tcl $(TOP_SCRIPTS)/setup.tcl
+$(STAMPS)/top-droute: $(TOP_SCRIPTS)/droute.tcl $(TOP_SCRIPTS)/setup.tcl
+$(TOP_DIR)/droute.odb: $(TOP_DIR)/groute.odb $(STAMPS)/top-droute
 	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/droute.tcl > $(TOP_DIR)/droute.log 2>&1 || { tail -20 $(TOP_DIR)/droute.log; exit 1; }
 
 top-route: $(TOP_DIR)/droute.odb
 
 # timing repair on the routed database, its cells legalised around the routed ones and every signal
 # wire routed again
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/droute.odb $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/setup.tcl
+$(STAMPS)/top-eco: $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/setup.tcl
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/droute.odb $(STAMPS)/top-eco
 	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/eco.tcl > $(TOP_DIR)/eco.log 2>&1 || { tail -20 $(TOP_DIR)/eco.log; exit 1; }
 
 top-eco: $(TOP_DIR)/eco.odb
 
 # threshold swaps on the routed repair's database, read on that stage's extraction: no cell moves and no
 # wire changes
-$(TOP_DIR)/touchup.odb: $(TOP_DIR)/eco.odb $(TOP_SCRIPTS)/touchup.tcl $(TOP_SCRIPTS)/setup.tcl
+$(STAMPS)/top-touchup: $(TOP_SCRIPTS)/touchup.tcl $(TOP_SCRIPTS)/setup.tcl
+$(TOP_DIR)/touchup.odb: $(TOP_DIR)/eco.odb $(STAMPS)/top-touchup
 	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/touchup.tcl > $(TOP_DIR)/touchup.log 2>&1 || { tail -20 $(TOP_DIR)/touchup.log; exit 1; }
 
 top-touchup: $(TOP_DIR)/touchup.odb
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/touchup.odb $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/setup.tcl
+$(STAMPS)/top-finish: $(TOP_SCRIPTS)/finish.tcl $(TOP_SCRIPTS)/setup.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/touchup.odb $(STAMPS)/top-finish
 	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/finish.tcl > $(TOP_DIR)/finish.log 2>&1 || { tail -20 $(TOP_DIR)/finish.log; exit 1; }
 
 # The partition's layout is merged as the cell pfu_port. It is checked for, not made: a prerequisite

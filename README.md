@@ -69,7 +69,7 @@ make ci
 
 This is what `.ci/run` calls. It runs the reference model's self-test; `signoff run --only lock,design,bench,coverage,mutants` on `pfu_top` and `--only lock,design,bench,coverage` on `pfu_port`; the four-state simulation in Icarus (`make xcheck`); the partition flow through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan check on the placed partition; and `signoff run --early` on the placed partition and on the top's synthesized netlist. On clean clones with an empty HOME and a bare environment it took 9 minutes 32 s at 3f78d96 (while the release's partition run used 8 of the 15 cores) and 8 minutes 58 s at 8b43057 (beside two sign-off runs); the top's synthesis takes under 2 minutes.
 
-`make signoff` rebuilds both levels from the committed files to GDS and views, runs the full `signoff run` on each, then the scan shift simulation at both levels, the four-state simulation, the SLVT share, the sum of the two levels' IR drops, flat timing across the hierarchy and the clock report. It runs outside CI. In a clean clone it gave runs port-19 and top-23, the release's figures: the partition from synthesis to its views in 85 minutes on 15 cores, the top to its first GDS in about 50 minutes more and the two sign-offs in about 40; the second part, from the top's swap stage through both sign-offs and every check, took 52 minutes. Earlier, the working checkout gave runs port-14 and top-18, a clean clone of the same files runs port-15 and top-19, which did not sign off, and clones gave runs port-17 and top-21 and, on a machine that stopped, runs port-18 and top-22. The top's clock report target rebuilds the top from synthesis when an RTL file is newer than its netlist, even by its date alone. No row of `signoff/pending` starts with `tool:`, as no check of the command itself was found wrong.
+`make signoff` rebuilds both levels from the committed files to GDS and views, runs the full `signoff run` on each, then the scan shift simulation at both levels, the four-state simulation, the SLVT share, the sum of the two levels' IR drops, flat timing across the hierarchy and the clock report. It runs outside CI. In a clean clone it gave runs port-19 and top-23, the release's figures: the partition from synthesis to its views in 85 minutes on 15 cores, the top to its first GDS in about 50 minutes more and the two sign-offs in about 40; the second part, from the top's swap stage through both sign-offs and every check, took 52 minutes. Earlier, the working checkout gave runs port-14 and top-18, a clean clone of the same files runs port-15 and top-19, which did not sign off, and clones gave runs port-17 and top-21 and, on a machine that stopped, runs port-18 and top-22. A stage is redone when the content of its committed sources changes, not their dates, so a checkout that only touches a file rebuilds nothing. The sha256 sums of each stage's sources are kept in a stamp in `build/stamps`. No row of `signoff/pending` starts with `tool:`, as no check of the command itself was found wrong.
 
 Other targets (`make help` lists them): `make model` (Murphi models, outside CI), `make reference`, `make port-place`, `make port-gds`, `make port-views`, `make top-gds`, `make scan-sim-port`, `make scan-sim-top`, `make flat-timing`, `make slvt`, `make ir-split`, `make top-clock-report`, `make scan-reach`, `make handoff` (the views for chip integration in `build/handoff`, about 3 minutes), `make top-image` (the picture above, from the top's final database, in about 6 s), `make port-touchup` and `make top-touchup` (each level's threshold-swap stage) and `make bench-slow-core`, the register-port run outside the specified clocks, which fails.
 
