@@ -78,7 +78,7 @@ $(PORT_BUILD)/eco.odb: $(PORT_BUILD)/droute.odb $(STAMPS)/port-eco
 # the last misses of the routed block repaired by threshold swaps alone, with no placement or routing
 port-touchup: $(PORT_BUILD)/touchup.odb
 
-$(STAMPS)/port-touchup: $(PORT_FLOW)/touchup.tcl $(PORT_COMMON)
+$(STAMPS)/port-touchup: $(PORT_FLOW)/touchup.tcl flow/touchup_procs.tcl $(PORT_COMMON)
 $(PORT_BUILD)/touchup.odb: $(PORT_BUILD)/eco.odb $(STAMPS)/port-touchup
 	@test -s $(PORT_BUILD)/reports/eco_after.spef || { echo "no extraction of the routed repair's database"; exit 1; }
 	$(PORT_STAGE) $(PORT_FLOW)/touchup.tcl > $(PORT_BUILD)/touchup.log 2>&1 || { tail -20 $(PORT_BUILD)/touchup.log; exit 1; }

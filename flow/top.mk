@@ -103,7 +103,7 @@ top-eco: $(TOP_DIR)/eco.odb
 
 # threshold swaps on the routed repair's database, read on that stage's extraction: no cell moves and no
 # wire changes
-$(STAMPS)/top-touchup: $(TOP_SCRIPTS)/touchup.tcl $(TOP_SCRIPTS)/setup.tcl
+$(STAMPS)/top-touchup: $(TOP_SCRIPTS)/touchup.tcl flow/touchup_procs.tcl $(TOP_SCRIPTS)/setup.tcl
 $(TOP_DIR)/touchup.odb: $(TOP_DIR)/eco.odb $(STAMPS)/top-touchup
 	$(TOP_OPENROAD) $(CURDIR)/$(TOP_SCRIPTS)/touchup.tcl > $(TOP_DIR)/touchup.log 2>&1 || { tail -20 $(TOP_DIR)/touchup.log; exit 1; }
 
