@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below was shown with a concrete failing case. The tables give that case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Bench runs are named by test and phase. A run that does not exist yet is marked planned.
+The plan was reviewed before any design work, from the requirements and the plan alone. Each finding below was shown with a concrete failing case. The tables give that case, its severity, the fix now in the specification or the reason for none, and the test or run that covers it. Bench runs are named by test and phase, and flow runs by their identifiers in the run table. A check that was never run is named as such.
 
 First review
 ------------
@@ -29,7 +29,7 @@ First review
      - A fill learns its way at P2 and must write that way's tag while the next header's read is sampled on the same one-port macro, so either the write is lost or the header reads a half-written set. The 64x256 policy macro has no write mask, so a fill of one way is a read and a write of the whole row, which meets the next header's read.
      - high
      - A fill takes two pipeline slots. It picks its way at P1 and writes that way's tag in its own access, reads the other ways to clear a duplicate of its key, reads the policy row at P2 and writes it back merged at P3. Second-level installs and clears are likewise two tag cycles, and a function sweep takes 512.
-     - ``test=fills`` phase "R3, fills followed back to back by headers of the same set, the fill's key and the victim's". A throughput count with fills in the measured window (planned). Pipeline model, one policy macro access a cycle.
+     - ``test=fills`` phase "R3, fills followed back to back by headers of the same set, the fill's key and the victim's". Pipeline model, one policy macro access a cycle. A throughput count with fills in the measured window was not run: the ``workload`` run measures 4,000 headers per 1,000 cycles on keys that were all filled before its window opens, and checks that each of them was walked only once.
    * - R4
      - Posted write W0 of a function misses, and W1 and W2 hit but park for order, so the count is 3. W0's replay still sees a non-zero count and parks again, and the function never drains. If replays skip the test instead, W1's replay can miss again after an eviction or invalidation while W2's replay hits and overtakes it.
      - high
@@ -49,17 +49,17 @@ First review
      - An outline of 66 x 165 um gives 10,890 um2. The macros take 2,316 um2 and 5,200 scan flops 1,900 um2, which leaves 0.077 um2 a cell for the other 18,800 cells before hold buffers and the growth from scan netlist to routing, so utilization lands at 55 to 59%.
      - high
      - The partition starts at 70 x 176 um, and its outline is fixed from trial synthesis with scan flops in and 15% growth, before the top floorplan is drawn.
-     - Trial synthesis record in ``runs/`` with cells, area and the outline derivation (planned). Placed utilization from the floorplan check in CI (planned).
+     - Trial synthesis at 4, 3 and 2 ways (runs port-syn-4, port-syn-3 and port-6), with cells, area and the outline derivation, in the run record "pfu_port trial synthesis and placement", sections "Trial synthesis" and "Outline". Placed utilization from the floorplan check, which CI runs on the placed partition of every landing (49.7% on runs port-6 and port-9). Sign-off's utilization goal on the routed partition, 51.66% on run port-19.
    * - R8
      - Under ``u_port2`` a 15 um band carries the east-edge buses of ``u_port2`` and ``u_port3`` (422 wires) and the clock trunk. M4 and M6 give 546 tracks, 516 between straps and 387 routable, an overflow of about 11%.
      - high
      - A band of about 22 um, sized for 75% of the M4 and M6 tracks left between straps (568 routable tracks).
-     - Global route of the first top floorplan, with its congestion map and overflow in the run record (planned).
+     - Global route of the first top floorplan, runs top-1 to top-3, in the run record "pfu_top floorplan, power grid, placement and global route", sections "South band" and "Global route": a 21.888 um band, no overflow on any layer, 126 nets on M4 and 77 on M6 under ``u_port2`` against 456 and 342 tracks, and run top-3's congestion map. Global routing ended without overflow on every later top run that read it, the release run top-23 among them.
    * - R9
      - The size check passes up to 1.5 times the locked cell figure, and that figure is twice the estimate, so a partition of 72,000 cells would pass.
      - medium
      - No change. The locked figure is a ceiling at twice each level's estimate, because synthesis settings alone move the count by half. The size is held by the trial synthesis count, by setting ``CONTEXT_WAYS`` within 2 to 4 to come nearest 24,000 cells a partition, and by the outline added to the limits at RTL freeze. Utilization is measured by the project's floorplan check, since the sign-off figure counts the bounding box.
-     - Trial synthesis count in ``runs/`` and the floorplan check in CI (planned).
+     - The trial synthesis count (27,537 logic cells at two ways, run record "pfu_port trial synthesis and placement", section "Trial synthesis") and the floorplan check in CI, as for R7. Sign-off's die-area goal, 14,699.5 um2 against 14,700 um2 on run port-19.
 
 Second review
 -------------
