@@ -469,3 +469,44 @@ the standard cells' (taps included), without the macros. The records give the to
      - 0 (global route)
      - 0 (router and sign-off)
      - 4,192 um2 (sign-off, the top's own cells)
+
+Pictures
+--------
+
+Each picture in this folder shows one run. ``make top-image`` draws ``pfu_top_layout.png`` again from
+the top's final database in hand, and ``make port-image`` draws ``pfu_port_placed.png`` again from the
+placed partition in hand, so a new copy of either shows another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - picture
+     - run
+     - record
+   * - ``pfu_port_placed.png``
+     - port-6, detailed placement
+     - pfu_port trial synthesis and placement
+   * - ``pfu_port9_placed.png``
+     - port-9, detailed placement
+     - pfu_port first full pass
+   * - ``pfu_port_routed.png``
+     - port-10, routed
+     - pfu_port first full pass
+   * - ``pfu_top_placed.png``
+     - top-3, placement
+     - pfu_top floorplan, power grid, placement and global route
+   * - ``pfu_top_congestion.png``
+     - top-3, global route
+     - pfu_top floorplan, power grid, placement and global route
+   * - ``pfu_top4_placed.png``
+     - top-4, placement
+     - pfu_top placement and global route at two ways
+   * - ``pfu_top4_congestion.png``
+     - top-4, global route
+     - pfu_top placement and global route at two ways
+   * - ``pfu_top9_congestion.png``
+     - top-9, global route
+     - pfu_top clock tree and routing
+   * - ``pfu_top_layout.png``
+     - top-23, final database
+     - the README; pfu_top closure runs (Run top-23)

@@ -230,4 +230,6 @@ Not checked: ASAP7 has no LVS deck and no antenna rules, so lvs traced the GDS's
 pins and antenna had nothing to judge; drc ran the deck on 36 of the die's 152 windows, as sign-off
 does; the SRAMs have typical views and no layout, so their timing, power and drop are estimates.
 
+The routed partition of run 10:
+
 .. image:: pfu_port_routed.png

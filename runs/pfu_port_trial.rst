@@ -211,6 +211,10 @@ the clock tree's skew and routed wires decide this path, so it is the one to wat
 ``scripts/check_floorplan.py`` passed on this database (utilization 49.7%, cells 4,784 um2, macros
 2,140 um2, core 13,923 um2, 8 chains of 795 or 796 flops, 590 ports on their edges).
 
+The placed partition of run 6:
+
+.. image:: pfu_port_placed.png
+
 Flow gates
 ----------
 
@@ -402,5 +406,3 @@ Hold was not judged at placement, because the clocks are ideal before the tree. 
 these runs, so the 15% growth and the congestion at the macros' pin edges are not measured here.
 ``signoff run --early`` was not run on run 6. The macro timing comes from typical-only views with a 10%
 derate, so every slack here is an estimate.
-
-.. image:: pfu_port_placed.png

@@ -168,13 +168,13 @@ with no overflow in every run (run 3)::
     Total          4461434        592827           13.29%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 396986 um
 
-``runs/pfu_top_congestion.png`` is drawn by ``flow/pfu_top/congestion_map.py`` from the routing guides
-(0.57 um gcells, the higher of horizontal and vertical use, white outlines for the partitions and
-macros). Under ``u_port2`` the band averages 32% and peaks at 117% in the gcell row against the
-partitions' south edge, where the router packs the buses nearest their pins. The rows below it are
-lightly used, so the band has room, and detailed routing must confirm that the edge row clears. Under
-``u_port1`` the same row peaks at 132%. The hottest gcells of the die (494%) are in the column's
-logic, not the band. ``runs/pfu_top_placed.png`` is the layout after placement.
+Run 3's congestion map, ``runs/pfu_top_congestion.png``, is drawn by ``flow/pfu_top/congestion_map.py``
+from the routing guides (0.57 um gcells, the higher of horizontal and vertical use, white outlines for
+the partitions and macros). Under ``u_port2`` the band averages 32% and peaks at 117% in the gcell row
+against the partitions' south edge, where the router packs the buses nearest their pins. The rows below
+it are lightly used, so the band has room, and detailed routing must confirm that the edge row clears.
+Under ``u_port1`` the same row peaks at 132%. The hottest gcells of the die (494%) are in the column's
+logic, not the band. ``runs/pfu_top_placed.png`` is run 3's layout after placement.
 
 Timing
 ------

@@ -51,4 +51,6 @@ The top has rows only in its centre column, so no repeater can stand on that wir
 top's chains at pins beside the column, or to give the band repeater rows; neither was run yet. Timing
 repair after global route is not part of the flow yet.
 
+The placed top of run top-4:
+
 .. image:: pfu_top4_placed.png

@@ -305,7 +305,7 @@ Not run or not checked
 - Shift mode, IR drop and sign-off were not run on these databases.
 
 Run top-10: the tree for the routed partition, and sign-off
-----------------------------------------------------------
+-----------------------------------------------------------
 
 Run top-10 took the same netlist from the floorplan again (``make top-gds``, 7 threads) against the
 views of the routed partition of run port-9, with three fixes from run top-9: the top's M5 and M6 straps
@@ -415,5 +415,3 @@ The other project checks on run top-10 with run port-10 in its four places: the 
 passed (``make scan-sim-top``: 36 chains, 29,456 flops, 26,776 bits compared), the SLVT share is 0% at
 both levels (160,890 cells over the chip, ``make slvt``), and the sum of the two levels' static drops is
 3.55% on VDD and 3.49% on VSS against 3% (``make ir-split``, which fails).
-
-.. image:: pfu_top_routed.png
