@@ -204,7 +204,8 @@ to ``runs/signoff.csv``. Its figures:
 - static drop 0.79% on VDD and 0.80% on VSS against 1.0%, the worst at the SRAM clock buffers
   (the 1 um strap halo of ``flow/pfu_port/pdn.tcl``);
 - utilization 51.64% against 52%, die 14,699.5 um2 against 14,700 um2, standard-cell area 5,076.8 um2;
-- 28,380 cells after synthesis, power 53.0 mW on the bench's workload;
+- 31,052 cells after synthesis (28,380 without buffers and ties), power 53.0 mW on the
+  bench's workload;
 - coverage 611 of 611 lines and 262 of 262 branches; mutants 26 of 30 caught over all modules and
   20 of 20 in the control logic (the four survivors are listed in ``doc/verification.rst``);
 - drc on 36 of the die's 160 windows, lvs (metal traced to the cells' pins, as ASAP7 has no deck),
@@ -249,7 +250,8 @@ Its figures:
 - static drop 0.70% on VDD and 0.80% on VSS against 1.0%;
 - utilization 51.66% against 52%, die 14,699.5 um2 against 14,700 um2, standard-cell area 5,079.7 um2,
   34,217 placed cells;
-- 28,380 cells after synthesis, power 53.0 mW on the bench's workload;
+- 31,052 cells after synthesis (28,380 without buffers and ties), power 53.0 mW on the
+  bench's workload;
 - coverage 611 of 611 lines and 262 of 262 branches; mutants 26 of 30 and 20 of 20;
 - drc, lvs (metal traced to the cells' pins), equivalence, gate-level simulation, crossings, the bench
   and the record of run port-13's figures pass.
@@ -332,7 +334,8 @@ below compares them). Its figures:
 - static drop 0.70% on VDD and 0.80% on VSS against 1.0%;
 - utilization 51.66% against 52%, die 14,699.5 um2 against 14,700 um2, standard-cell area 5,079.8 um2,
   34,217 placed cells;
-- 28,380 cells after synthesis, power 53.0 mW on the bench's workload;
+- 31,052 cells after synthesis (28,380 without buffers and ties), power 53.0 mW on the
+  bench's workload;
 - coverage 611 of 611 lines and 262 of 262 branches; mutants 26 of 30 and 20 of 20;
 - drc, lvs (metal traced to the cells' pins), routing, equivalence, gate-level simulation, crossings and
   the bench pass.
@@ -379,7 +382,8 @@ antenna, rebuilt, levels, faults``, and the same with ``--release``. Its figures
 - static drop 0.79% on VDD and 0.80% on VSS against 1.0%;
 - utilization 51.64% against 52%, die 14,699.5 um2 against 14,700 um2, standard-cell area 5,076.9 um2,
   34,181 placed cells;
-- 28,380 cells after synthesis, power 53.0 mW on the bench's workload;
+- 31,052 cells after synthesis (28,380 without buffers and ties), power 53.0 mW on the
+  bench's workload;
 - coverage 611 of 611 lines and 262 of 262 branches; mutants 26 of 30 and 20 of 20;
 - lock, drc, lvs (metal traced to the cells' pins), routing, equivalence, gate-level simulation,
   crossings, the bench and the record (against run port-17's figures) pass.
@@ -421,7 +425,8 @@ port-17's but for the mutants:
   worst data slew 261.7 ps at SS against 320 ps;
 - static drop 0.70% on VDD and 0.80% on VSS against 1.0%;
 - utilization 51.66% against 52%, die 14,699.5 um2 against 14,700 um2, standard-cell area 5,079.8 um2;
-- 28,380 cells after synthesis, power 53.0 mW on the bench's workload;
+- 31,052 cells after synthesis (28,380 without buffers and ties), power 53.0 mW on the
+  bench's workload;
 - coverage 611 of 611 lines and 262 of 262 branches; mutants 27 of 30 and 20 of 20 (the bench's order
   phase of 3f78d96 catches mutant 23 of the partition's draw);
 - drc, lvs (metal traced to the cells' pins), routing, equivalence, gate-level simulation, crossings and

@@ -17,7 +17,7 @@ Slack is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10
 | headers per 1,000 cycles, four ports | at least 3,990 (one a cycle a port) | 4,000 | bench `test=workload`, sign-off on port-19 and top-23 | ebcc69e |
 | hit latency, south to north | at most 8 cycles | 6 cycles | bench `test=workload`, sign-off on port-19 and top-23 | ebcc69e |
 | SRAM macros | 42 at four ways, 34 at `CONTEXT_WAYS` = 2 | 34 (7 in each partition, 6 in the top) | final netlists of port-19 and top-23 | ebcc69e |
-| partition cells | about 24,000 | 28,380 logic cells after synthesis, 34,217 placed | sign-off on port-19, `make slvt` | ebcc69e |
+| partition cells | about 24,000 | 31,052 cells after synthesis (28,380 without buffers and ties), 34,217 placed | sign-off on port-19, `make slvt` | ebcc69e |
 | top's own cells | about 15,000 | 26,602 cells after synthesis (23,964 without buffers and ties), 30,950 placed | sign-off and `make slvt` on top-23 | ebcc69e |
 | cells over the chip (top and four partitions) | about 111,000 placed | 167,818 placed | `make slvt` on port-19 and top-23 | ebcc69e |
 | SLVT share | at most 25% | 0% (LVT and RVT only) | `make slvt` on port-19 and top-23 | ebcc69e |
