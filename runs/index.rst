@@ -470,6 +470,13 @@ the standard cells' (taps included), without the macros. The records give the to
      - 0 (router and sign-off)
      - 4,192 um2 (sign-off, the top's own cells)
 
+Release 1.0
+-----------
+
+The record `Release 1.0 <release_1_0.rst>`_ gives how the release's ``make signoff`` ran in two parts
+(runs port-19 and top-23), the commits between the parts, the earlier sign-offs, the RTL's changes
+since its freeze and the times of ``make signoff`` and ``make ci``.
+
 Pictures
 --------
 

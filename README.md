@@ -6,11 +6,11 @@ Jindabyne-PFU is the PASID redirect and filtering unit for the four PCIe Gen5 x1
 
 The top of run top-23 as `make top-image` draws it: the four partitions as their abstracts with their signal pins, the six macros of the centre column (orange) and the top's own cells (blue) in the column and along the south band.
 
-Both levels are signed off. Release 1.0 is the commit that records this (tag `v1.0`); its design files are those of ebcc69e. Its figures come from one `make signoff PORT_THREADS=8 TOP_THREADS=8 SIGNOFF_JOBS=6` in a clean clone of the repository with an empty build folder (runs port-19 and top-23), whose last part ended with exit status 0: `SIGNOFF PASS pfu_port: 29 passed` and `SIGNOFF PASS pfu_top: 30 passed`, lock, record and levels among them, and every project check passed. That `make signoff` ran in two parts, both in the same clone, as `runs/pfu_top_closure.rst` gives. The first, from 3f78d96, built both levels and was stopped during the project's checks, which the second part ran again; the top's sign-off missed setup by 1.9 ps at one output (`scan_out[31]`), and its record item found the top's cell area and wire length moved by the denser placement of d49eec8. 4485dad then added a threshold-swap stage after the top's routed repair, and ebcc69e renewed those two recorded figures with `signoff run --record --only placement,routing` on the first part's GDS. After `git pull`, the second part rebuilt nothing of the partition, ran the top from the new stage to its GDS, and ran both sign-offs and the checks. On the same GDS, `signoff run --release` at 8b43057 gave `SIGNOFF PASS pfu_port: 29 passed` and `SIGNOFF PASS pfu_top: 30 passed` with nothing open. Flat timing meets every budget at every instance's ports at both corners and over the whole design (lowest +3.0 ps of setup and +3.2 ps of hold), and the two levels' drops add to 2.14% (VDD) and 2.43% (VSS) against 3%. Earlier, runs port-14 and top-18 (f74f762) and runs port-17 and top-21 (1805bc6) were each signed off by `signoff run --record` after a `make signoff` whose top sign-off had missed.
+Both levels are signed off. Release 1.0 is commit faf2398, whose design files are those of ebcc69e. One `make signoff` in a clean clone of the repository built runs port-19 and top-23, and on them `signoff run` ended `SIGNOFF PASS pfu_port: 29 passed` and `SIGNOFF PASS pfu_top: 30 passed`, lock, record and levels among them. Every project check passed, and `signoff run --release` then passed at both levels with nothing open. Flat timing meets every budget at every instance's ports at both corners, and the two levels' drops add to 2.14% (VDD) and 2.43% (VSS) against 3%. That `make signoff` ran in two parts around a new stage of the top's flow, as the run record [Release 1.0](runs/release_1_0.rst) gives.
 
 ## Targets and results
 
-Slack is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10% on the typical-only SRAM views and 30 ps of setup uncertainty, so every timing figure is an estimate. Sign-off's figures come from `signoff run` within the release's `make signoff`, on the named run's GDS. `runs/signoff.csv` holds the figures that the record item compares: the partition's from run port-17, which run port-19 matched in every figure, and the top's from run top-21 but for its cell area and wire length, which come from run top-23's first GDS (the threshold swap changed neither). Runs are described in [runs/index.rst](runs/index.rst). The commit is the one whose files built the run or ran the check: the partition's stages of run port-19 ran at 3f78d96, whose partition files are those of ebcc69e, and the top's last stages, both sign-offs and the checks at ebcc69e.
+Slack is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10% on the typical-only SRAM views and 30 ps of setup uncertainty, so every timing figure is an estimate. Sign-off's figures come from `signoff run` within the release's `make signoff`, on the named run's GDS. `runs/signoff.csv` holds the figures that the record item compares: the partition's from run port-17, which run port-19 matched in every figure, and the top's from run top-21 but for its cell area and wire length, which come from run top-23's first GDS (the threshold swap changed neither). Every run is listed in [Runs](runs/index.rst). The commit is the one whose files built the run or ran the check: the partition's stages of run port-19 ran at 3f78d96, whose partition files are those of ebcc69e, and the top's last stages, both sign-offs and the checks at ebcc69e.
 
 | target | specification | result | run | commit |
 |---|---|---|---|---|
@@ -51,15 +51,13 @@ Slack is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10
 
 ## Status
 
-Closed: the specification, interface manual, integration notes and review tables in `doc/`; both Murphi models (`make model`); the Python reference model; the RTL of both levels at full size with `CONTEXT_WAYS` = 2; the self-checking top-level bench with twelve runs, coverage and mutants in CI; the four-state simulation (`make xcheck`, in CI); the constraints by mode for both levels, with the partition's budgets set once more from the first flat run and reviewed (`doc/design_review.rst`); both flows to GDS and views; the scan shift simulation and the scan-input proof on the final netlists; one `make signoff` from a clean clone with SIGNOFF PASS at both levels and every project check passing; flat timing with no violation at any instance's ports; `make handoff`, which writes the views for chip integration (27 files on runs port-19 and top-23, Liberty check within 1.2 ps); the integration notes with the release run's figures. `signoff/pending` is empty.
+Closed: the specification, interface manual, integration notes and design review; both Murphi models (`make model`) and the Python reference model; the RTL of both levels at full size with `CONTEXT_WAYS` = 2, frozen at e9b1f63 with the three later changes that the run record "Release 1.0" lists; the self-checking top-level bench with twelve runs, coverage and mutants in CI; the four-state simulation (`make xcheck`, in CI); the constraints by mode for both levels, with the partition's budgets set once more from the first flat run and reviewed; both flows to GDS and views; the scan shift simulation and the scan-input proof on the final netlists; the release's `make signoff` with SIGNOFF PASS at both levels and every project check passing; flat timing with no violation at any instance's ports; `make handoff`, which writes the views for chip integration (27 files on runs port-19 and top-23, Liberty check within 1.2 ps). `signoff/pending` is empty.
 
-Open: the flow does not always repeat at 8 threads. Runs port-16 and port-19, from the same partition files on two machines, gave the same figures to the tenth of a ps, and run port-18 between them did not; the top's routed repair moved its worst setup from +13.2 to -2.1 ps on run top-23 when it routed the wires again. The margins now in place (the partition's routed repair with 25 ps of setup, a last stage of threshold swaps at each level, channel buffers and 25 ps of setup at the partitions' inputs in the top's flow) carried the release run; whether they carry the next is not known. The release's `make signoff` ran in two parts around the top's new swap stage and a renewal of two recorded figures, as above, and was not repeated whole from the release commit. The lowest flat margins are small: +3.0 ps of setup (`u_port3`'s scan outputs at SS) and +3.2 ps of hold (`u_port3`'s `out_*` inputs at FF). The views give the partition's input pins no transition limit, and the longest east-edge input wires reach a partition pin with up to 364 ps of slew (runs top-18 and top-19, the flow's extraction), which only flat timing judges. The register port's reset rule fails with the core clock below the management clock's rate, outside the specified clocks (`make bench-slow-core`, `doc/verification.rst`). The mutants that survive are listed in `doc/verification.rst`.
-
-RTL freeze: the RTL was frozen at e9b1f63. Three changes have since been made, each with its reason in the commit: f6d9388 registers the east-edge ready signals at the top's side and lets `out_ready` only select at the north port's registers (the first flat run), 082f1bd holds the second-level valid bits in a vector (the synthesis log), and ce7b91f gives the second-level compare stage its valid bits from a register loaded at the issue stage (the top's sign-off report of run top-17, where every failing path ran through the 256-way select). The first two were proved equivalent or checked by the bench as their commits say; the third moves no cycle, is checked every cycle by an RTL assertion in the bench (86ec315 fixed its condition for the four-state simulation), and passed the bench, coverage and the mutants.
+Open: the flow does not always repeat at 8 threads, and the lowest margins are small: +2.9 ps of partition hold after the threshold swaps, +3.0 ps of flat setup at `u_port3`'s scan outputs (SS) and +3.2 ps of flat hold at its `out_*` inputs (FF). The integration notes give the spread seen between builds and what a rebuild should expect (section "Margins and repeatability"). The views give the partition's input pins no transition limit, and the longest east-edge input wires reach a partition pin with up to 364 ps of slew (runs top-18 and top-19, the flow's extraction), which only flat timing judges. The register port's reset rule fails with the core clock below the management clock's rate, outside the specified clocks (`make bench-slow-core`, verification manual). A throughput count with fills inside the measured window was not run. The mutants that survive are listed in the verification manual.
 
 ## Tools
 
-The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 and the sign-off tool `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs a level off. `make model` also needs Rumur (Debian package `rumur`) and a C compiler. Yosys has once stopped with a heap error during the top's synthesis and passed on the next try with the same inputs, so the Makefile runs a failed synthesis once more at either level. In CI at 3f78d96 the top's synthesis stopped once more, when the flow's memory report read an empty JSON file that Yosys had just written, and the second try passed; the cause was not found.
+The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3 and the sign-off tool `signoff`, which is the project's sign-off: only its SIGNOFF PASS signs a level off. `make model` also needs Rumur (Debian package `rumur`) and a C compiler. The top's synthesis has twice stopped on inputs that passed on the next try, so the Makefile runs a failed synthesis once more at either level.
 
 ## Test command
 
@@ -67,9 +65,9 @@ The project needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), 
 make ci
 ```
 
-This is what `.ci/run` calls. It runs the reference model's self-test; `signoff run --only lock,design,bench,coverage,mutants` on `pfu_top` and `--only lock,design,bench,coverage` on `pfu_port`; the four-state simulation in Icarus (`make xcheck`); the partition flow through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan check on the placed partition; and `signoff run --early` on the placed partition and on the top's synthesized netlist. On clean clones with an empty HOME and a bare environment it took 9 minutes 32 s at 3f78d96 (while the release's partition run used 8 of the 15 cores) and 8 minutes 58 s at 8b43057 (beside two sign-off runs); the top's synthesis takes under 2 minutes.
+This is what `.ci/run` calls. It runs the reference model's self-test; `signoff run --only lock,design,bench,coverage,mutants` on `pfu_top` and `--only lock,design,bench,coverage` on `pfu_port`; the four-state simulation in Icarus (`make xcheck`); the partition flow through detailed placement, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply; the floorplan and scan check on the placed partition; and `signoff run --early` on the placed partition and on the top's synthesized netlist. The run record "Release 1.0" gives its measured times.
 
-`make signoff` rebuilds both levels from the committed files to GDS and views, runs the full `signoff run` on each, then the scan shift simulation at both levels, the four-state simulation, the SLVT share, the sum of the two levels' IR drops, flat timing across the hierarchy and the clock report. It runs outside CI. In a clean clone it gave runs port-19 and top-23, the release's figures: the partition from synthesis to its views in 85 minutes on 15 cores, the top to its first GDS in about 50 minutes more and the two sign-offs in about 40; the second part, from the top's swap stage through both sign-offs and every check, took 52 minutes. Earlier, the working checkout gave runs port-14 and top-18, a clean clone of the same files runs port-15 and top-19, which did not sign off, and clones gave runs port-17 and top-21 and, on a machine that stopped, runs port-18 and top-22. The top's clock report target rebuilds the top from synthesis when an RTL file is newer than its netlist, even by its date alone. No row of `signoff/pending` starts with `tool:`, as no check of the command itself was found wrong.
+`make signoff` rebuilds both levels from the committed files to GDS and views, runs the full `signoff run` on each, then the scan shift simulation at both levels, the four-state simulation, the SLVT share, the sum of the two levels' IR drops, flat timing across the hierarchy and the clock report. It takes hours, so it runs outside CI.
 
 Other targets (`make help` lists them): `make model` (Murphi models, outside CI), `make reference`, `make port-place`, `make port-gds`, `make port-views`, `make top-gds`, `make scan-sim-port`, `make scan-sim-top`, `make flat-timing`, `make slvt`, `make ir-split`, `make top-clock-report`, `make scan-reach`, `make handoff` (the views for chip integration in `build/handoff`, about 3 minutes), `make top-image` (the picture above, from the top's final database, in about 6 s), `make port-touchup` and `make top-touchup` (each level's threshold-swap stage) and `make bench-slow-core`, the register-port run outside the specified clocks, which fails.
 
