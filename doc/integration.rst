@@ -349,6 +349,57 @@ The scan inputs reach only the SI pins of scan flops whose SE follows ``scan_en`
 so both levels' functional constraints leave their setup out (``set_false_path -setup``). The shift
 mode still times them at 200 MHz, and their hold stays checked in both modes.
 
+Margins and repeatability
+-------------------------
+
+The views and the flat run carry small margins. The lowest are these (ps):
+
+======================================  =====  ============================================  ================
+margin                                  slack  where                                         runs
+======================================  =====  ============================================  ================
+partition hold at FF, before the swaps  -1.2   tag macro's write data                        port-16, port-19
+partition hold at FF, after the swaps   +2.9   a scan path in ``u_windows``                  port-17, port-19
+flat setup at SS                        +3.0   scan outputs of ``u_port3``                   port-19, top-23
+flat hold at FF                         +3.2   ``out_*`` inputs of ``u_port3``               port-19, top-23
+======================================  =====  ============================================  ================
+
+The flow's clock tree, repair and routing steps run on 8 threads and do not always repeat. Runs
+port-16 and port-19, from the same partition files on two machines, gave the same flow figures to the
+tenth of a ps. A later build of both levels from a clean clone of faf2398 did so too, with the
+partition at +9.1 / -1.2 ps after routing again and +9.1 / +2.9 ps after the swaps, and the top at
+-2.1 ps of setup after its routed repair and +8.0 ps after the swap, as on run top-23. Run port-18,
+from the same partition files on another machine, parted from them at global routing. Partition flow
+figures, setup at SS and hold at FF (ps):
+
+=====================================  ======================  ======================
+stage                                  port-19 (as port-16)    port-18
+=====================================  ======================  ======================
+global route and repair                +0.3 / +3.2             -0.7 / +3.0
+detailed route                         +0.9 / -11.0            +2.5 / -11.4
+routed repair, before                  -6.3 / +0.2             -4.3 / +0.7
+routed repair, repaired                +18.1 / +10.1           +16.2 / +10.0
+routed again                           +9.1 / -1.2             +13.2 / +1.9
+threshold swaps                        +9.1 / +2.9             +13.2 / +1.9 (no swap)
+sign-off                               +9.1 / +2.9             +12.9 / +1.9
+=====================================  ======================  ======================
+
+The top moves most where its routed repair routes every signal wire again: on run top-23 that step took
+setup from +13.2 to -2.1 ps, and the swap stage brought it to +8.0 ps by moving one repeater to LVT.
+With the routed repair's earlier setup margin of 15 ps, runs port-14 and port-15 from one set of files
+ended at +7.4 and -2.5 ps of setup at sign-off. The margins in place now (25 ps of setup and 10 ps of
+hold in the partition's routed repair, a last stage of threshold swaps at each level, the channel
+buffers and 25 ps of setup at the partitions' inputs in the top's flow) carried the release run. Whether
+they carry every rebuild is not known.
+
+The delivered views, netlists and GDS are those of runs port-19 and top-23, and the figures in these
+notes hold for them. A rebuild from the same files can repeat them to the tenth of a ps, or part from
+them at global routing and land a few ps either side, as run port-18 did by 4.1 ps of setup and 3.1 ps
+of hold before the swaps. With margins of about 3 ps, a rebuilt level can therefore fall short by a few
+ps, and the swap stage mends only what a change of threshold flavour can cover. An integrator who
+rebuilds either level should run both levels' sign-off and ``make flat-timing`` on the rebuilt databases
+and use the new views only when both pass. The top's sign-off and flat timing hold only for the
+partition build that they read, so a rebuilt partition needs both again.
+
 Hand-off views
 --------------
 
@@ -456,4 +507,4 @@ Limits of the views
 - The partition's abstract blocks M1 to M6 over its whole outline, so the top routes over a partition only on M7 and above.
 - ASAP7 has no LVS deck and no antenna rules. Sign-off's lvs traces the GDS's metal to the cells' pins, and no antenna check has anything to judge.
 - Flat timing of run top-23 with run port-19 in its four places (``runs/flat_timing.rst``) covers the functional mode only. Shift mode was timed at each level alone.
-- The flow's clock tree, repair and routing steps run on 8 threads and do not repeat exactly. The same files built twice gave +7.4 ps (run port-14) and -2.5 ps (run port-15) of partition setup at sign-off, and the clock pins of the east partitions 20 ps after the west ones (run top-18), within 4.4 ps of them (run top-21) or up to 19.1 ps after them (run top-23); on the other hand runs port-16 and port-19, from the same partition files on two machines, gave the same figures to the tenth of a ps, and run port-18 between them did not. A rebuild of these views can differ from the ones described here by that much. The last stage of each level repairs small setup or hold misses of its routed block by threshold swaps, and the top's flow keeps 25 ps of extra setup at the partitions' inputs.
+- A rebuild of either level need not repeat the figures of these views ("Margins and repeatability" above).
