@@ -49,6 +49,44 @@ foreach inst [$block getInsts] {
 # flavour. Run top-16 reached sign-off with 155 pins over at SS, up to 381 ps, on two nets of 68 and 55
 # loads that BUFx6f and BUFx5 drive; the slew stood from global route on. A driver that is not a buffer
 # is listed and left.
+# A partition's input pin is held to the slew limit that its view gives, with 30 ps kept free for the
+# routing that follows: the drivers of wires into partition pins within that of the limit are upsized
+# too. On run top-24 the wire into u_port0's inv_function[1] reached 320.7 ps against 317.6 after
+# routing.
+proc partition_pin_drivers {margin} {
+  set drivers [dict create]
+  set read 0
+  foreach inst [instances_of pfu_port] {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {![$term isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+      set pin_name [$inst getName]/[[$term getMTerm] getName]
+      sta::redirect_string_begin
+      report_check_types -max_slew -verbose -net [sta::find_net [$net getName]] -max_count 100000 -digits 2
+      set text [sta::redirect_string_end]
+      set pin ""
+      set limit ""
+      foreach line [split $text \n] {
+        if {[regexp {^Pin (\S+)} $line -> pin]} { continue }
+        if {$pin eq $pin_name && [regexp {^max slew\s+(\S+)$} $line -> limit]} { continue }
+        if {$pin eq $pin_name && $limit ne "" && [regexp {^slew\s+(\S+)$} $line -> slew]} {
+          incr read
+          if {$slew > $limit - $margin} {
+            foreach other [$net getITerms] {
+              if {[$other isOutputSignal]} { dict set drivers [[$other getInst] getName] [$net getName] }
+            }
+            puts [format "eco: %s at %.1f ps against %.1f" $pin_name $slew $limit]
+          }
+          break
+        }
+      }
+    }
+  }
+  if {$read == 0} { error "eco: no slew read at a partition pin" }
+  puts "eco: slew read at $read partition pins"
+  return $drivers
+}
+
 proc upsize_slew_drivers {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -66,14 +104,15 @@ proc upsize_slew_drivers {} {
     }
   }
   close $fh
+  set drivers [dict merge $drivers [partition_pin_drivers 30.0]]
   set upsized 0
   dict for {name netname} $drivers {
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
     if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> flavour] && ![string match BUFx16f_* $master]} {
-      set target [$db findMaster BUFx16f_ASAP7_75t_$flavour]
-      if {$target eq "NULL"} { error "eco: no BUFx16f_ASAP7_75t_$flavour" }
-      $inst swapMaster $target
+      set target [lindex [get_lib_cells */BUFx16f_ASAP7_75t_$flavour] 0]
+      if {$target eq ""} { error "eco: no BUFx16f_ASAP7_75t_$flavour" }
+      replace_cell [get_cells $name] $target
       puts "eco: slew on $netname, $name $master to BUFx16f_ASAP7_75t_$flavour"
       incr upsized
     } else {
@@ -82,17 +121,18 @@ proc upsize_slew_drivers {} {
   }
   puts "eco: $upsized slew drivers upsized"
 }
-upsize_slew_drivers
-# a master swapped through the database leaves the resizer's parasitics stale (EST-0104 in the repair
-# below), so the wires are extracted again with the new drivers
-load_routed_parasitics $reports/eco_upsized.spef
-
 set offsets [reference_offsets core_clk]
 set setup_margin [expr {10.0 + [dict get $offsets slow]}]
 set hold_margin [expr {5.0 + [dict get $offsets fast]}]
 puts [format "eco: setup margin %.1f ps, hold margin %.1f ps" $setup_margin $hold_margin]
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
+
+# The slew drivers are upsized after the repair: with any cell swapped ahead of it, by the timer or
+# through the database, the hold repair stopped with EST-0104 (inconsistent parasitics state) on run
+# top-24, extracted again or not. The wires are extracted again with the new drivers for the report.
+upsize_slew_drivers
+load_routed_parasitics $reports/eco_upsized.spef
 puts "eco: after repair, before routing"
 report_slacks
 
