@@ -580,3 +580,38 @@ ps of hold at ``u_port3``'s ``out_*`` inputs at FF. ``u_port3``'s east-edge inpu
 (+10.0 ps on run top-21). The design's worst paths are those two: +3.0 ps of setup at SS and +3.2 ps of
 hold at FF.
 
+
+Slew at the partition pins
+--------------------------
+
+Since 5dff77d, ``make flat-timing`` also reports, at both corners, the slew and load on the net of every
+partition pin: the slew of the net's driver, the slew at the cell behind the pin nearest its own
+Liberty limit, and the driver's load against its ``max_capacitance``. It fails when any cell on such a
+net is over its limit. Before the views had pin limits (8ab405c), nothing judged these wires.
+
+The highest slew at a cell behind a partition input pin, at SS, on the flow's own extraction of both
+levels with run port-20 or port-21 (the same figures), the limit being 320 ps at every such cell:
+
+====================  ===========================  ===========================  ===========================
+instance              top-25, views without limits top-24, views with limits    top-26, views with limits
+====================  ===========================  ===========================  ===========================
+``u_port0``           342.6 (``cfg_wdata[23]``)    313.2 (``inv_pasid[4]``)     346.9 (``cfg_wdata[24]``)
+``u_port1``           115.6 (``miss_ready``)       203.2 (``cfg_addr[7]``)      194.7 (``miss_ready``)
+``u_port2``           255.3 (``fill_slot[1]``)     263.6 (``fill_entry[28]``)   261.1 (``fill_fault``)
+``u_port3``           221.7 (``scan_en``)          168.6 (``inv_pasid[13]``)    183.4 (``cfg_wdata[24]``)
+====================  ===========================  ===========================  ===========================
+
+Run top-25 is release 1.0's top flow, and three of ``u_port0``'s ``cfg_wdata`` wires were over the
+limit (322.4 to 342.6 ps). On run top-24, 98201c3's routed repair upsized the drivers of
+four wires into ``u_port0`` that it read within 30 ps of the pin's limit, and after routing again every
+cell behind a partition pin was within its limit. On run top-26, the release candidate, the same stage
+upsized five drivers, but routing every signal wire again afterwards took three other ``cfg_wdata``
+wires of ``u_port0`` over the limit (329.8 to 346.9 ps), which the stage had read below its 30 ps
+margin. The fix holds only for the wires that it reads near the limit before the final routing, so it
+is not yet enough: the wires into ``u_port0``'s east-edge inputs, the longest of the top, need their
+repeaters sized before the top is routed, or a margin that covers the spread of routing again.
+
+The check was seen to fail on bad inputs: ``make flat-timing-slew-case``, which puts 2 pF on the net
+into ``u_port2``'s ``inv_valid``, failed naming the cells behind that pin (on run top-24's
+detailed-route database with run port-20), ``make flat-timing-log-case`` failed on its canned logs, and
+the real misses above failed the run.

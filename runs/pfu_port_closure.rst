@@ -432,3 +432,31 @@ port-17's but for the mutants:
 - drc, lvs (metal traced to the cells' pins), routing, equivalence, gate-level simulation, crossings and
   the bench pass.
 
+
+Run port-20: the partition for the views with pin limits
+--------------------------------------------------------
+
+Run port-20 is ``make port-gds PORT_THREADS=8`` in the working checkout at faf2398 on a new machine with
+an empty build folder, with the top's trial runs beside it on 5 to 7 threads. ``make port-views`` at
+348e11c then wrote its views with the pin limits of ``flow/view_limits.tcl``. Synthesis to GDS took 97
+minutes. Flow figures (ps):
+
+=====================================  ===============  ===============
+stage                                  setup (SS)       hold (FF)
+=====================================  ===============  ===============
+clock tree and repair                  -2.0             +4.1
+global route and repair                -2.3             +2.0
+detailed route                         +3.7             -11.4
+routed repair, before                  -4.4             -0.7
+routed repair, repaired                +25.2            +10.0
+routed again                           +10.9            +1.7
+threshold swaps                        +10.9            +1.7 (no cell swapped)
+=====================================  ===============  ===============
+
+From the same partition files as runs port-16, port-18 and port-19, the flow parted from all three at
+the clock tree (-2.0 ps against -1.9 ps) and ended 1.2 ps lower in hold than run port-18 and 1.2 ps
+higher than run port-19 after its swaps. Hold after routing again was above the swap stage's 1 ps
+target, so that stage changed nothing. The views' input limits came to 304.9 to 320.0 ps at SS on the
+data pins and 286.9 ps on ``core_clk``; every output pin may drive 184.3 fF. Its detailed-route database
+gave the views of the top's trial run top-24 and its final database the views without limits (those of
+faf2398) of run top-25. It was not signed off.

@@ -605,3 +605,87 @@ On the same GDS of both levels, in the same clone at 8b43057, ``signoff run sign
 faults`` and ``signoff run signoff/pfu_top.toml -j 4 --release`` ended ``SIGNOFF PASS pfu_top: 30 passed;
 not applicable: frozen, antenna, rebuilt, faults``, each with its own ``--out``.
 
+
+Run top-24: the top against views with pin limits
+--------------------------------------------------
+
+Run top-24 is a trial of the top against partition views with pin limits, in a worktree on 7 threads
+(5 from the routed repair on), with the views that ``flow/pfu_top/port_views.tcl`` wrote from run
+port-20's detailed-route database. It ran from synthesis to detailed routing at 8ab405c. Flow figures
+(ps; setup with the 25 ps margin at the partitions' inputs):
+
+=====================================  ===============  ===============
+stage                                  setup (SS)       hold (FF)
+=====================================  ===============  ===============
+clock tree and repair                  +3.5             +2.4
+global route and repair                +7.2             +6.2
+routed repair, before                  +17.4            +3.2
+routed repair, repaired                +17.4            +5.2
+routed again                           +12.0            -5.5
+threshold swaps                        +12.0            -7.6
+=====================================  ===============  ===============
+
+On the detailed-route database, one wire into a partition pin was over the pin's new limit::
+
+   u_port0/inv_function[1]               317.60  320.72   -3.12 (VIOLATED)
+
+Flat timing of that database with run port-20 (the flow's extraction at both levels) read 331.7 ps at
+the cell behind that pin, against its 320 ps. The routed repair of 8ab405c upsized that net's driver,
+and the hold repair that followed stopped::
+
+   eco: slew on net7285, wire7291 BUFx6f_ASAP7_75t_R to BUFx16f_ASAP7_75t_R
+   [ERROR EST-0104] inconsistent parasitics state
+
+The same stop came with the swap made through the timer (``replace_cell``) and with the extraction read
+again or not. 98201c3 therefore upsizes after the timing repair, and adds the drivers of wires that come
+within 30 ps of a partition pin's limit. Run again from the detailed-route database at 98201c3::
+
+   eco: u_port0/cfg_wdata[13] at 305.3 ps against 319.1
+   eco: u_port0/cfg_wdata[19] at 290.5 ps against 319.1
+   eco: u_port0/cfg_wdata[28] at 296.0 ps against 319.3
+   eco: u_port0/inv_function[1] at 320.7 ps against 317.6
+   eco: slew read at 1200 partition pins
+   eco: 4 slew drivers upsized
+
+After routing again, flat timing of the final database with run port-20 read every cell behind a
+partition pin within its limit, the highest 313.2 ps at ``u_port0/inv_pasid[4]`` at SS. It also read
+-19.2 ps of setup at ``u_port3``'s ``cfg_wdata[3]``: the views of the detailed-route database lack the
+hold buffers that the partition's routed repair put behind its input pins (four on that path), so the
+top was built against a partition about 100 ps faster at that pin than the final one. The hold misses
+after routing again are four paths from ``scan_en`` to the SE pins of ``u_fill_queue`` registers, which
+both of sign-off's modes hold constant. The swap stage then made them worse: it swapped the four capturing
+registers themselves to RVT, whose hold time is larger, and the worst miss went to -7.6 ps. That is a fault of the stage and is listed as open. Run top-24 was not taken to GDS or
+signed off.
+
+Run top-25: release 1.0's top flow on run port-20
+-------------------------------------------------
+
+Run top-25 is the top's flow of faf2398, with its views without pin limits, on run port-20's final
+database, in a worktree on 4 threads (at low priority beside the release run). It gives the slew at the
+partition pins before the views had limits, on the same partition as the release run. Flow figures (ps;
+setup with the 25 ps margin at the partitions' inputs):
+
+=====================================  ===============  ===============
+stage                                  setup (SS)       hold (FF)
+=====================================  ===============  ===============
+clock tree and repair                  +0.5             +4.1
+global route and repair                +13.9            +5.6
+routed repair, before                  +8.6             +2.4
+routed repair, repaired                +10.6            +6.8
+routed again                           +18.1            +3.5
+threshold swaps                        +18.1            +3.5 (no cell swapped)
+=====================================  ===============  ===============
+
+Flat timing of its final database with run port-20, on the flow's extraction at both levels, found
+three wires into ``u_port0`` over the limit of the cells behind the pin::
+
+   OVER LIMIT slow: u_port0/cfg_wdata[31]: u_port0/hold8249/A slew 322.4 ps over its max_transition 320.0 ps
+   OVER LIMIT slow: u_port0/cfg_wdata[23]: u_port0/hold8161/A slew 342.6 ps over its max_transition 320.0 ps
+   OVER LIMIT slow: u_port0/cfg_wdata[20]: u_port0/hold8190/A slew 329.6 ps over its max_transition 320.0 ps
+
+It also read -8.3 ps of setup at ``u_port3``'s ``cfg_wdata[3]``, where the flow, timing the view, read
++21.9 ps with its 25 ps margin (+46.9 ps without it). On run port-20 four hold buffers of the
+partition's routed repair stand behind that pin, and the view's setup arc carries neither the
+partition's 5% derate nor the wire's slew into them as flat timing sees it, so the view is about 55 ps
+kinder than flat timing at that pin. On the top's side a BUFx2 (``place3839``) drives 27.6 fF with
+227 ps of slew on the same path. Run top-25 was not taken to GDS or signed off.
