@@ -365,28 +365,38 @@ flat hold at FF                         +3.2   ``out_*`` inputs of ``u_port3``  
 
 The flow's clock tree, repair and routing steps run on 8 threads and do not always repeat. Runs
 port-16 and port-19, from the same partition files on two machines, gave the same flow figures to the
-tenth of a ps. A later build of both levels from a clean clone of faf2398 did so too, with the
-partition at +9.1 / -1.2 ps after routing again and +9.1 / +2.9 ps after the swaps, and the top at
--2.1 ps of setup after its routed repair and +8.0 ps after the swap, as on run top-23. Run port-18,
-from the same partition files on another machine, parted from them at global routing. Partition flow
+tenth of a ps. Run port-18, from the same files on another machine, parted from them at global
+routing, and runs port-20 and port-21, on another machine, parted at the clock tree and repeated each
+other to the tenth of a ps. So far a build has repeated on one machine at one thread count, and builds
+on different machines have landed within 4.1 ps of setup and 3.1 ps of hold of each other before the
+swaps. Partition flow
 figures, setup at SS and hold at FF (ps):
 
-=====================================  ======================  ======================
-stage                                  port-19 (as port-16)    port-18
-=====================================  ======================  ======================
-global route and repair                +0.3 / +3.2             -0.7 / +3.0
-detailed route                         +0.9 / -11.0            +2.5 / -11.4
-routed repair, before                  -6.3 / +0.2             -4.3 / +0.7
-routed repair, repaired                +18.1 / +10.1           +16.2 / +10.0
-routed again                           +9.1 / -1.2             +13.2 / +1.9
-threshold swaps                        +9.1 / +2.9             +13.2 / +1.9 (no swap)
-sign-off                               +9.1 / +2.9             +12.9 / +1.9
-=====================================  ======================  ======================
+=====================================  ======================  ======================  ======================
+stage                                  port-19 (as port-16)    port-18                 port-20 (as port-21)
+=====================================  ======================  ======================  ======================
+global route and repair                +0.3 / +3.2             -0.7 / +3.0             -2.3 / +2.0
+detailed route                         +0.9 / -11.0            +2.5 / -11.4            +3.7 / -11.4
+routed repair, before                  -6.3 / +0.2             -4.3 / +0.7             -4.4 / -0.7
+routed repair, repaired                +18.1 / +10.1           +16.2 / +10.0           +25.2 / +10.0
+routed again                           +9.1 / -1.2             +13.2 / +1.9            +10.9 / +1.7
+threshold swaps                        +9.1 / +2.9             +13.2 / +1.9 (no swap)  +10.9 / +1.7 (no swap)
+sign-off                               +9.1 / +2.9             +12.9 / +1.9            +10.9 / +1.7 (port-21)
+=====================================  ======================  ======================  ======================
 
 The top moves most where its routed repair routes every signal wire again: on run top-23 that step took
 setup from +13.2 to -2.1 ps, and the swap stage brought it to +8.0 ps by moving one repeater to LVT.
 With the routed repair's earlier setup margin of 15 ps, runs port-14 and port-15 from one set of files
-ended at +7.4 and -2.5 ps of setup at sign-off. The margins in place now (25 ps of setup and 10 ps of
+ended at +7.4 and -2.5 ps of setup at sign-off. On run top-26 it took setup from +14.1 to +1.5 ps and
+moved the slew at the wires into ``u_port0``'s east-edge inputs by up to about 45 ps, past the limit
+on three of them (``runs/flat_timing.rst``, section "Slew at the partition pins").
+
+The views are kinder than flat timing where the partition's routed repair put hold buffers behind an
+input pin, since a view's setup arc carries neither the partition's 5% derate nor the wire's slew
+into those buffers as flat timing sees it. At ``u_port3``'s ``cfg_wdata[3]``, with four such buffers on
+run port-20, the flow read +21.9 ps with its 25 ps margin on the view and flat timing -8.3 ps (run
+top-25), about 55 ps apart. On run port-19 that gap was covered: ``u_port3``'s east-edge inputs read
++35.1 ps flat with run top-23. The margins in place now (25 ps of setup and 10 ps of
 hold in the partition's routed repair, a last stage of threshold swaps at each level, the channel
 buffers and 25 ps of setup at the partitions' inputs in the top's flow) carried the release run. Whether
 they carry every rebuild is not known.
@@ -502,7 +512,7 @@ Limits of the views
 -------------------
 
 - The SRAMs' timing views are typical only. Their timing carries a 10% derate, so every timing figure here, and the partition's Liberty views, are estimates.
-- The partition's Liberty views are written by ``make port-views`` from its routed database, one corner a session, from the flow's extraction written as a SPEF and read back for that corner, without the clock port's driving cell. ``make handoff`` compares 16 arcs a corner with the partition's own timing of the same paths and found them within 1.2 ps on run port-19's database. The views carry no derate: the top derates their clock-to-output arcs as cell delays, but the partition's 5% on the paths behind its input pins and on its clock tree is not in their setup and hold arcs (about 21 ps at SS on ``inv_pasid[14]``, whose setup arc is -51.5 ps since the tree is longer than the path). The top's flow (not its sign-off) therefore asks 25 ps more setup at each partition clock pin, as clock uncertainty; flat timing is the check. The views give the input pins no transition limit, and the top's sign-off judges slew at the top's own pins only: the longest east-edge input wires reach a partition pin with up to 364 ps (``u_port0``'s ``cfg_wdata``, runs top-18 and top-19), which flat timing carries into the partition.
+- The partition's Liberty views are written by ``make port-views`` from its routed database, one corner a session, from the flow's extraction written as a SPEF and read back for that corner, without the clock port's driving cell. ``make handoff`` compares 16 arcs a corner with the partition's own timing of the same paths and found them within 1.2 ps on run port-19's database. The views carry no derate: the top derates their clock-to-output arcs as cell delays, but the partition's 5% on the paths behind its input pins and on its clock tree is not in their setup and hold arcs (about 21 ps at SS on ``inv_pasid[14]``, whose setup arc is -51.5 ps since the tree is longer than the path). The top's flow (not its sign-off) therefore asks 25 ps more setup at each partition clock pin, as clock uncertainty; flat timing is the check. Each pin of the views carries limits, which ``flow/view_limits.tcl`` writes into the view that ``write_timing_model`` made, at that view's corner. An input pin's ``max_transition`` is the lowest ``max_transition`` of the cells that it drives inside the partition (320 ps for every ASAP7 cell) less the slew that the partition's wire to them adds. On run port-20 the data pins came to 304.9 to 320.0 ps at SS and ``core_clk`` to 286.9 ps. An output pin gets the ``max_capacitance`` that its output buffer may still drive (184.3 fF) and that buffer's ``max_transition``. The top's own repair and sign-off therefore judge the wire into every partition pin. The top's routed repair upsizes the driver of each wire into a partition pin that comes within 30 ps of the pin's limit, and flat timing judges the slew at the cells behind every partition pin against their own Liberty limits. Before the views had limits, the longest east-edge input wires reached a partition pin with up to 364 ps (``u_port0``'s ``cfg_wdata``, runs top-18 and top-19).
 - Each view has the mean arrival of the partition's registers from its clock pin beside it (``pfu_port_CORNER.latency``), which the top's trunk is balanced against. The views' own clock tree paths give only the earliest and the latest sink.
 - The partition's abstract blocks M1 to M6 over its whole outline, so the top routes over a partition only on M7 and above.
 - ASAP7 has no LVS deck and no antenna rules. Sign-off's lvs traces the GDS's metal to the cells' pins, and no antenna check has anything to judge.

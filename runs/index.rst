@@ -469,6 +469,56 @@ the standard cells' (taps included), without the macros. The records give the to
      - 0 (global route)
      - 0 (router and sign-off)
      - 4,192 um2 (sign-off, the top's own cells)
+   * - ``pfu_port_closure.rst``
+     - port-20
+     - faf2398 (views at 348e11c, with pin limits), working checkout on a new machine
+     - GDS and views; not signed off
+     - +10.9 after the swap stage (flow)
+     - 0
+     - +1.7 (flow)
+     - 0
+     - 0 (router)
+     - not measured
+   * - ``pfu_top_closure.rst``
+     - top-24
+     - 8ab405c, routed repair at 98201c3; views with limits of run port-20's detailed-route database
+     - final database; not taken to GDS
+     - +12.0 (flow)
+     - 0
+     - -7.6 (flow; scan_en paths that sign-off holds constant)
+     - 0 (global route)
+     - 0 (router)
+     - not measured
+   * - ``pfu_top_closure.rst``
+     - top-25
+     - faf2398 (views without limits) on run port-20, 4 threads
+     - final database; not taken to GDS
+     - +18.1 (flow); flat -8.3 at ``u_port3``'s ``cfg_wdata[3]``
+     - 0
+     - +3.5 (flow)
+     - 0 (global route)
+     - 0 (router)
+     - not measured
+   * - ``release_1_0_1.rst``
+     - port-21
+     - 98201c3, ``make signoff`` in a clean clone
+     - GDS and views; SIGNOFF PASS (29 passed)
+     - +10.9 at sign-off
+     - 0
+     - +1.7 at sign-off
+     - 0
+     - 0 (router and sign-off)
+     - 5,079 um2 (sign-off)
+   * - ``release_1_0_1.rst``
+     - top-26
+     - 98201c3, the same ``make signoff``, run port-21's views
+     - GDS; SIGNOFF FAIL (slew at three ``u_port0`` input pins, up to 346.2 ps against 319.2)
+     - +15.3 at sign-off
+     - 0
+     - +3.3 at sign-off
+     - 0 (global route)
+     - 0 (router)
+     - 4,220 um2 (sign-off, the top's own cells)
 
 Release 1.0
 -----------
@@ -476,6 +526,9 @@ Release 1.0
 The record `Release 1.0 <release_1_0.rst>`_ gives how the release's ``make signoff`` ran in two parts
 (runs port-19 and top-23), the commits between the parts, the earlier sign-offs, the RTL's changes
 since its freeze and the times of ``make signoff`` and ``make ci``.
+
+The record `Release 1.0.1 candidate <release_1_0_1.rst>`_ gives the whole ``make signoff`` of 98201c3
+(runs port-21 and top-26), which did not sign off the top.
 
 Pictures
 --------

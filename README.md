@@ -6,7 +6,9 @@ Jindabyne-PFU is the PASID redirect and filtering unit for the four PCIe Gen5 x1
 
 The top of run top-23 as `make top-image` draws it: the four partitions as their abstracts with their signal pins, the six macros of the centre column (orange) and the top's own cells (blue) in the column and along the south band.
 
-Both levels are signed off. Release 1.0 is commit faf2398, whose design files are those of ebcc69e. One `make signoff` in a clean clone of the repository built runs port-19 and top-23, and on them `signoff run` ended `SIGNOFF PASS pfu_port: 29 passed` and `SIGNOFF PASS pfu_top: 30 passed`, lock, record and levels among them. Every project check passed, and `signoff run --release` then passed at both levels with nothing open. Flat timing meets every budget at every instance's ports at both corners, and the two levels' drops add to 2.14% (VDD) and 2.43% (VSS) against 3%. That `make signoff` ran in two parts around a new stage of the top's flow, as the run record [Release 1.0](runs/release_1_0.rst) gives.
+Release 1.0, commit faf2398 (design files of ebcc69e), is signed off: one `make signoff` in a clean clone built runs port-19 and top-23, on which `signoff run` ended `SIGNOFF PASS pfu_port: 29 passed` and `SIGNOFF PASS pfu_top: 30 passed` and every project check passed, as the run record [Release 1.0](runs/release_1_0.rst) gives. The table below is that release's.
+
+The commits after it give each partition pin a transition or load limit in the partition's views, judge the slew at every partition pin in `make flat-timing`, upsize the drivers of wires that come near a pin's limit in the top's routed repair, and redo a stage only when its sources' content changes. They are not signed off. Their candidate for release 1.0.1, commit 98201c3, was built by one `make signoff` in a clean clone (runs port-21 and top-26). `SIGNOFF PASS pfu_port: 29 passed`, but the top's sign-off failed on slew at three of `u_port0`'s input pins, which the views now judge (346.2 ps against 319.2 ps), with its other 29 items passing, and flat timing failed on those wires and on -29.6 ps of setup at `u_port3`'s east-edge inputs. Every other project check passed. The record [Release 1.0.1 candidate](runs/release_1_0_1.rst) gives the run, and `signoff/pending` lists each miss.
 
 ## Targets and results
 
@@ -51,9 +53,9 @@ Slack is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10
 
 ## Status
 
-Closed: the specification, interface manual, integration notes and design review; both Murphi models (`make model`) and the Python reference model; the RTL of both levels at full size with `CONTEXT_WAYS` = 2, frozen at e9b1f63 with the three later changes that the run record "Release 1.0" lists; the self-checking top-level bench with twelve runs, coverage and mutants in CI; the four-state simulation (`make xcheck`, in CI); the constraints by mode for both levels, with the partition's budgets set once more from the first flat run and reviewed; both flows to GDS and views; the scan shift simulation and the scan-input proof on the final netlists; the release's `make signoff` with SIGNOFF PASS at both levels and every project check passing; flat timing with no violation at any instance's ports; `make handoff`, which writes the views for chip integration (27 files on runs port-19 and top-23, Liberty check within 1.2 ps). `signoff/pending` is empty.
+Closed: the specification, interface manual, integration notes and design review; both Murphi models (`make model`) and the Python reference model; the RTL of both levels at full size with `CONTEXT_WAYS` = 2, frozen at e9b1f63 with the three later changes that the run record "Release 1.0" lists; the self-checking top-level bench with twelve runs, coverage and mutants in CI; the four-state simulation (`make xcheck`, in CI); the constraints by mode for both levels, with the partition's budgets set once more from the first flat run and reviewed; both flows to GDS and views; the scan shift simulation and the scan-input proof on the final netlists; the release's `make signoff` with SIGNOFF PASS at both levels and every project check passing; flat timing with no violation at any instance's ports; `make handoff`, which writes the views for chip integration (27 files on runs port-19 and top-23, Liberty check within 1.2 ps).
 
-Open: the flow does not always repeat at 8 threads, and the lowest margins are small: +2.9 ps of partition hold after the threshold swaps, +3.0 ps of flat setup at `u_port3`'s scan outputs (SS) and +3.2 ps of flat hold at its `out_*` inputs (FF). The integration notes give the spread seen between builds and what a rebuild should expect (section "Margins and repeatability"). The views give the partition's input pins no transition limit, and the longest east-edge input wires reach a partition pin with up to 364 ps of slew (runs top-18 and top-19, the flow's extraction), which only flat timing judges. The register port's reset rule fails with the core clock below the management clock's rate, outside the specified clocks (`make bench-slow-core`, verification manual). A throughput count with fills inside the measured window was not run. The mutants that survive are listed in the verification manual.
+Open: the release 1.0.1 candidate did not sign off (above). The wires into `u_port0`'s east-edge inputs came over the cells' 320 ps after the top's routed repair routed every signal wire again (up to 346.9 ps on run top-26, the flow's extraction), and the partition's views are about 55 ps kinder than flat timing at inputs with the partition's hold buffers behind them (`u_port3`'s `cfg_wdata`, -29.6 ps flat on run top-26 with the flow's extraction). The top's swap stage can swap a hold endpoint's own register to RVT, whose hold time is larger (run top-24, on paths from `scan_en` that sign-off holds constant). The flow does not always repeat between machines, and the lowest margins of release 1.0 are small (+2.9 ps of partition hold, +3.0 ps of flat setup and +3.2 ps of flat hold); the integration notes give the spread seen between builds (section "Margins and repeatability"). The register port's reset rule fails with the core clock below the management clock's rate, outside the specified clocks (`make bench-slow-core`, verification manual). A throughput count with fills inside the measured window was not run. The mutants that survive are listed in the verification manual.
 
 ## Tools
 
@@ -69,7 +71,7 @@ This is what `.ci/run` calls. It runs the reference model's self-test; `signoff 
 
 `make signoff` rebuilds both levels from the committed files to GDS and views, runs the full `signoff run` on each, then the scan shift simulation at both levels, the four-state simulation, the SLVT share, the sum of the two levels' IR drops, flat timing across the hierarchy and the clock report. It takes hours, so it runs outside CI. A stage is redone when the content of its committed sources changes, not their dates: the sha256 sums of each stage's sources are kept in a stamp in `build/stamps`.
 
-Other targets (`make help` lists them): `make model` (Murphi models, outside CI), `make reference`, `make port-place`, `make port-gds`, `make port-views`, `make top-gds`, `make scan-sim-port`, `make scan-sim-top`, `make flat-timing`, `make slvt`, `make ir-split`, `make top-clock-report`, `make scan-reach`, `make handoff` (the views for chip integration in `build/handoff`, about 3 minutes), `make top-image` (the picture above, from the top's final database, in about 6 s), `make port-touchup` and `make top-touchup` (each level's threshold-swap stage) and `make bench-slow-core`, the register-port run outside the specified clocks, which fails.
+Other targets (`make help` lists them): `make model` (Murphi models, outside CI), `make reference`, `make port-place`, `make port-gds`, `make port-views`, `make top-gds`, `make scan-sim-port`, `make scan-sim-top`, `make flat-timing`, `make slvt`, `make ir-split`, `make top-clock-report`, `make scan-reach`, `make handoff` (the views for chip integration in `build/handoff`, about 3 minutes), `make top-image` (the picture above, from the top's final database, in about 6 s), `make port-touchup` and `make top-touchup` (each level's threshold-swap stage), `make flat-timing-slew-case` and `make flat-timing-log-case` (flat timing's slew check on an overloaded net and on canned logs, each of which must fail) and `make bench-slow-core`, the register-port run outside the specified clocks, which fails.
 
 ## Layout
 
