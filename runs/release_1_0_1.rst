@@ -80,3 +80,7 @@ corner's view), and its Liberty check passed (48 arcs within its 3 ps).
 
 Release 1.0 (faf2398, runs port-19 and top-23) therefore remains the signed-off release, and
 ``signoff/pending`` lists the candidate's misses with their figures.
+
+``.ci/run`` (``make ci``) passed on clean clones with an empty HOME and a bare environment at 98201c3 in
+11 minutes 33 s, beside the candidate's partition run, and at 7e2ec69 in 6 minutes 20 s on an idle
+machine.
