@@ -5,6 +5,7 @@ module pfu_reset_tree (
   input  logic       mgmt_rst_n,
   output logic [3:0] port_rst_n,
   output logic       core_logic_rst_n,
+  output logic       core_port_open,
   output logic       mgmt_logic_rst_n
 );
 
@@ -32,5 +33,10 @@ module pfu_reset_tree (
     top_rst_n <= trunk_rst_n;
     core_logic_rst_n <= top_rst_n;
   end
+
+  // a port whose far side core_rst_n resets directly closes as the reset is asserted and opens only
+  // once the reset has passed every stage, since a pulse shorter than the tree would otherwise reset
+  // the far side while the logic behind the port still runs
+  assign core_port_open = core_sync_rst_n && trunk_rst_n && top_rst_n && core_logic_rst_n;
 
 endmodule

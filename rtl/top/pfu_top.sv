@@ -79,6 +79,9 @@ module pfu_top (
   logic [3:0]   port_rst_n;
   logic         rst_n;
   logic         mgmt_logic_rst_n;
+  logic         core_port_open;
+  logic         walker_arvalid;
+  logic         walker_rready;
 
   // partition east edges, partition i in bits of index i
   logic [3:0]   miss_valid;
@@ -183,6 +186,7 @@ module pfu_top (
     .mgmt_rst_n       (mgmt_rst_n),
     .port_rst_n       (port_rst_n),
     .core_logic_rst_n (rst_n),
+    .core_port_open   (core_port_open),
     .mgmt_logic_rst_n (mgmt_logic_rst_n)
   );
 
@@ -445,17 +449,20 @@ module pfu_top (
     .table_read_done   (table_read_done),
     .table_rdata       (table_rdata),
     .faults            (faults),
-    .axi_arvalid       (axi_arvalid),
-    .axi_arready       (axi_arready),
+    .axi_arvalid       (walker_arvalid),
+    .axi_arready       (axi_arready && core_port_open),
     .axi_araddr        (axi_araddr),
     .axi_arid          (axi_arid),
-    .axi_rvalid        (axi_rvalid),
-    .axi_rready        (axi_rready),
+    .axi_rvalid        (axi_rvalid && core_port_open),
+    .axi_rready        (walker_rready),
     .axi_rdata         (axi_rdata),
     .axi_rid           (axi_rid),
     .axi_rresp         (axi_rresp)
   );
 
+  // the memory side shares core_rst_n, so the read port is closed until the walker's reset has acted
+  assign axi_arvalid = walker_arvalid && core_port_open;
+  assign axi_rready = walker_rready && core_port_open;
   assign axi_arlen = 8'd0;
   assign axi_arsize = 3'd3;
   assign axi_arburst = 2'b01;
