@@ -758,6 +758,29 @@ module pfu_top_tb;
     end
   end
 
+  // the memory side shares core_rst_n, so the read port stays closed from the fall of core_rst_n until
+  // the walker's reset has acted, at the fifth edge after the rise (two synchroniser flops and three tree
+  // stages); the fall is caught between edges, so that a pulse shorter than a cycle counts too
+  localparam int WALKER_RESET_EDGES = 5;
+  int unsigned   edges_since_release = WALKER_RESET_EDGES;
+
+  always @(negedge core_rst_n) begin
+    edges_since_release = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_started && edges_since_release < WALKER_RESET_EDGES && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0)) begin
+      fail($sformatf("axi_arvalid %b axi_rready %b at a core_clk edge %s, before the walker has left reset",
+                     axi_arvalid, axi_rready,
+                     core_rst_n ? $sformatf("%0d after core_rst_n rose", edges_since_release + 1) : "with core_rst_n low"));
+    end
+    if (!core_rst_n) begin
+      edges_since_release = 0;
+    end else if (edges_since_release < WALKER_RESET_EDGES) begin
+      edges_since_release++;
+    end
+  end
+
   always @(posedge core_rst_n) begin
     core_reset_done();
     core_started = 1;
@@ -3145,6 +3168,31 @@ module pfu_top_tb;
     end
   endtask
 
+  // a core_rst_n pulse of a length in core cycles, asserted and released between edges
+  task automatic core_reset_pulse(real cycles);
+    #(0.6 * core_half_ns);
+    core_rst_n = 1'b0;
+    #(2.0 * cycles * core_half_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  // the walk number of a key's directory read, once its beat has been taken
+  task automatic wait_directory_beat(logic [29:0] key, output logic [2:0] id);
+    bit issued;
+    issued = 0;
+    /* verilator unroll_disable */
+    for (int k = 0; !(issued && axi_rvalid && axi_rready && axi_rid == id); k++) begin
+      if (k > 1000) begin
+        fail($sformatf("the directory read of key %h was not answered", key));
+      end
+      if (!issued && axi_arvalid && axi_arready && axi_araddr == directory_address(key)) begin
+        issued = 1;
+        id = axi_arid;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
   task automatic test_resets();
     logic [29:0] warm_keys [$];
     logic [29:0] cold_keys [$];
@@ -3154,6 +3202,10 @@ module pfu_top_tb;
     int unsigned rises;
     int unsigned taken;
     logic [63:0] entry;
+    logic [29:0] fresh [$];
+    logic [2:0]  id;
+    real         widths [3] = '{0.4, 1.3, 2.6};
+    int unsigned reads_before;
     watchdog_cycles = 150000;
     all_ready(70);
     u_memory.latency_min = 20;
@@ -3405,6 +3457,83 @@ module pfu_top_tb;
     end
 
     second_level_sweep(1'b1, 130, "resets");
+
+    // a table read that the walker issued after the memory side was reset would be answered ahead of the
+    // new walk of its number and taken as that walk's directory entry, which faults
+    phase("resets: R6, core reset pulses shorter than the reset tree just after a directory read returns or with a read address waiting on arready, then new walks on every read ID");
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 12;
+    u_memory.arready_pct = 100;
+    u_memory.ready_from_reset = 1;
+    u_memory.queue_by_id = 1;
+    all_ready(100);
+
+    // nine keys a trial, the first walked across the reset; the low PASID byte keeps them apart
+    /* verilator unroll_disable */
+    for (int port = 0; port < 4; port++) begin
+      setup_function(port, 11);
+    end
+    fresh.delete();
+    /* verilator unroll_disable */
+    for (int n = 0; n < 18 * 9; n++) begin
+      fresh.push_back(key_of(n % 4, 8'd11, {12'($urandom), 8'(n)}));
+      define_key(fresh[n], make_entry(ACTION_UPSTREAM, 2'd0, new_domain(), 4'b1111, 3'd0));
+    end
+
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 18; trial++) begin
+      key = fresh[trial * 9];
+      u_memory.hold('1, table_address(key));
+      if (trial < 15) begin
+        send_key(key, KIND_READ, 140);
+        wait_directory_beat(key, id);
+        wait_cycles(trial / 3);
+        core_reset_pulse(widths[trial % 3]);
+      end else begin
+        u_memory.arready_pct = 0;
+        u_memory.ready_from_reset = 0;
+        send_key(key, KIND_READ, 140);
+        /* verilator unroll_disable */
+        for (int k = 0; !(axi_arvalid && !axi_arready && axi_araddr == directory_address(key)); k++) begin
+          if (k > 1000) begin
+            fail("R6: the directory read was never offered");
+          end
+          @(posedge core_clk);
+        end
+        core_reset_pulse(widths[trial % 3]);
+        u_memory.arready_pct = 100;
+        u_memory.ready_from_reset = 1;
+      end
+
+      // the root ports still take headers until the tree's reset acts, and those are dropped
+      wait_cycles(WALKER_RESET_EDGES + 1);
+      reads_before = u_memory.directory_reads;
+      /* verilator unroll_disable */
+      for (int n = 1; n < 9; n++) begin
+        send_key(fresh[trial * 9 + n], KIND_READ, 141);
+      end
+
+      // any read left from before the reset is answered only once every new walk has read its directory
+      /* verilator unroll_disable */
+      for (int k = 0; u_memory.directory_reads < reads_before + 8; k++) begin
+        if (k > 1000) begin
+          fail($sformatf("R6: %0d of 8 new walks read their directory entry", u_memory.directory_reads - reads_before));
+        end
+        @(posedge core_clk);
+      end
+      u_memory.release_all();
+      wait_drained(3000, "R6, new walks after a short core reset");
+      if (u_memory.reused_ids != 0 || u_memory.unnamed_reads != 0) begin
+        fail($sformatf("R6: %0d reads reused a walk number still outstanding and %0d table reads followed no directory read, after a short core reset",
+                       u_memory.reused_ids, u_memory.unnamed_reads));
+      end
+      /* verilator unroll_disable */
+      for (int n = 1; n < 9; n++) begin
+        expect_walks(fresh[trial * 9 + n], 1, "R6, new walk after a short core reset");
+      end
+    end
+    u_memory.ready_from_reset = 0;
+    u_memory.queue_by_id = 0;
   endtask
 
   // outside the specified clocks: after the resets run, the core clock at an eighth of its rate, half

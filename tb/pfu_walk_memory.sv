@@ -27,6 +27,11 @@ module pfu_walk_memory (
   int unsigned latency_max = 40;
   int unsigned arready_pct = 80;
 
+  // arready from the first edge after reset, and reads of one walk number queued and answered in order,
+  // with a reused walk number or a table read that no directory answer named counted instead of failing
+  bit          ready_from_reset = 0;
+  bit          queue_by_id = 0;
+
   // held reads: a read whose address matches (address & mask) == match waits until released
   logic [47:0] hold_mask [$];
   logic [47:0] hold_match [$];
@@ -37,6 +42,8 @@ module pfu_walk_memory (
   int unsigned reads_by_address [logic [47:0]];
   int unsigned outstanding = 0;
   int unsigned stray_taken = 0;
+  int unsigned reused_ids = 0;
+  int unsigned unnamed_reads = 0;
 
   // one outstanding read a walk number
   bit          busy [8] = '{default: 0};
@@ -44,6 +51,11 @@ module pfu_walk_memory (
   logic [63:0] read_data [8];
   logic [1:0]  read_resp [8];
   longint      ready_cycle [8];
+
+  // reads queued behind the outstanding one of their walk number
+  logic [47:0] queued_address [8][$];
+  logic [63:0] queued_data [8][$];
+  logic [1:0]  queued_resp [8][$];
 
   // last directory answer a walk number, for the table read that follows it
   bit          directory_answered [8] = '{default: 0};
@@ -58,6 +70,10 @@ module pfu_walk_memory (
   bit          ar_was_stalled = 0;
   logic [47:0] ar_last_addr;
   logic [2:0]  ar_last_id;
+  logic        address_ready;
+
+  // core_rst_n resets this side too, so nothing is ready while it is low
+  assign arready = address_ready && rst_n;
 
   initial begin
     verbose = $test$plusargs("verbose");
@@ -120,16 +136,23 @@ module pfu_walk_memory (
     return 64'd0;
   endfunction
 
-  // the address channel goes first, so that a walk number is never reused in the cycle its beat is taken;
-  // data is captured at the handshake, so that a later change of memory is not seen
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // the address channel goes first, so that a walk number is never reused in the cycle its beat is taken;
+  // data is captured at the handshake, so that a later change of memory is not seen. The reset is
+  // asserted asynchronously, so a pulse between two edges still drops every read held.
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arready <= 1'b0;
+      address_ready <= ready_from_reset;
       ar_was_stalled <= 1'b0;
       for (int k = 0; k < 8; k++) begin
         busy[k] = 0;
         directory_answered[k] = 0;
+        queued_address[k].delete();
+        queued_data[k].delete();
+        queued_resp[k].delete();
       end
       outstanding = 0;
     end else begin
@@ -150,13 +173,17 @@ module pfu_walk_memory (
         if (verbose) begin
           $display("axi ar id %0d addr %h data %h (cycle %0d)", arid, araddr, word_at(araddr), cycle);
         end
-        if (busy[arid]) begin
+        if (busy[arid] && queue_by_id) begin
+          reused_ids++;
+        end else if (busy[arid]) begin
           fail($sformatf("arid %0d reused while its read is outstanding", arid));
         end
         if (directory_answered[arid] && araddr[47:13] == directory_data[arid][47:13]) begin
           table_reads++;
         end else if (araddr[47:32] == 16'h0001) begin
           directory_reads++;
+        end else if (queue_by_id) begin
+          unnamed_reads++;
         end else begin
           fail($sformatf("araddr %h is neither a directory entry nor the table named by walk %0d", araddr, arid));
         end
@@ -166,17 +193,23 @@ module pfu_walk_memory (
         end else begin
           reads_by_address[araddr] = 1;
         end
-        busy[arid] = 1;
         outstanding++;
-        read_address[arid] = araddr;
-        read_data[arid] = word_at(araddr);
-        read_resp[arid] = error_resp.exists(araddr) ? error_resp[araddr] : 2'b00;
-        ready_cycle[arid] = cycle + longint'(latency_min + $urandom_range(latency_max - latency_min));
+        if (busy[arid]) begin
+          queued_address[arid].push_back(araddr);
+          queued_data[arid].push_back(word_at(araddr));
+          queued_resp[arid].push_back(error_resp.exists(araddr) ? error_resp[araddr] : 2'b00);
+        end else begin
+          busy[arid] = 1;
+          read_address[arid] = araddr;
+          read_data[arid] = word_at(araddr);
+          read_resp[arid] = error_resp.exists(araddr) ? error_resp[araddr] : 2'b00;
+          ready_cycle[arid] = cycle + longint'(latency_min + $urandom_range(latency_max - latency_min));
+        end
       end
       ar_was_stalled <= arvalid && !arready;
       ar_last_addr <= araddr;
       ar_last_id <= arid;
-      arready <= ($urandom_range(99) < arready_pct);
+      address_ready <= ($urandom_range(99) < arready_pct);
     end
 
     // data channel: any ready read, in any order, held until taken
@@ -193,11 +226,18 @@ module pfu_walk_memory (
         if (bus_is_stray) begin
           stray_taken++;
         end else begin
-          busy[rid] = 0;
           outstanding--;
           if (read_address[rid][47:32] == 16'h0001) begin
             directory_answered[rid] = 1;
             directory_data[rid] = rdata;
+          end
+          if (queued_address[rid].size() != 0) begin
+            read_address[rid] = queued_address[rid].pop_front();
+            read_data[rid] = queued_data[rid].pop_front();
+            read_resp[rid] = queued_resp[rid].pop_front();
+            ready_cycle[rid] = cycle + longint'(latency_min + $urandom_range(latency_max - latency_min));
+          end else begin
+            busy[rid] = 0;
           end
         end
       end
