@@ -61,7 +61,7 @@ A walk for key (port, function, PASID) reads two 8-byte words over AXI4:
 1. The directory entry at ``{dir_base[47:13], pasid[19:10], 3'b000}``. Bit 0 is present and bits 47:13 are the base of an 8 KiB PASID table. Bits 12:1 and 63:48 are reserved and must be zero.
 2. The table entry at ``{table_base[47:13], pasid[9:0], 3'b000}``, which is the policy entry.
 
-The walk faults when the directory-pointer entry is not present, when either word read has a response other than OKAY, when the directory entry or policy entry is not present, when a reserved bit of either is set, or when the action is reserved. A faulted walk is installed in neither cache, and every header waiting for it leaves with destination 1000.
+The walk faults when the directory-pointer entry is not present, when either word read has a response other than OKAY, when the directory entry or policy entry is not present, when a reserved bit of either is set, or when the action is reserved. A walk whose directory-pointer entry is not present faults without reading memory. A faulted walk is installed in neither cache, and every header waiting for it leaves with destination 1000.
 
 Lookup outcome
 --------------
@@ -156,7 +156,7 @@ miss request                  ``miss_ready`` is low in c+1. It is high again in 
 
 A fill that the second-level cache or a walk delivers in cycle c, with no earlier fill or invalidation queued for the partition, is offered in c+2 when ``fill_ready`` was high in c+1.
 
-The configuration channel carries one access at a time. The top raises ``cfg_req`` for one cycle and waits for the ``cfg_ack`` pulse, which comes two to eight cycles later, before the next access. A read of an unmapped or write-only address returns 0, and a write to it is ignored.
+The configuration channel carries one access at a time. The top raises ``cfg_req`` for one cycle and waits for the ``cfg_ack`` pulse, which comes two to eight cycles later, before the next access. The partition uses ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` only as they are in the cycle of ``cfg_req``. A read of an unmapped or write-only address returns 0, and a write to it is ignored.
 
 Partition registers, by word address:
 
@@ -170,7 +170,7 @@ address  access  reset  meaning
 0x20     ro      0      bits 5:0 parked entries, bits 15:8 busy slots (a bit a slot)
 =======  ======  =====  ===============================================
 
-Here w runs from 0 to 7. Bits 31:20 of words 4w+1 and 4w+3 read 0 and ignore writes, so "ones" means bits 19:0 or 31:0 as the field is wide. After reset every window is empty, because its base lies above its limit.
+Here w runs from 0 to 7. Bits that a register's row does not name read 0, so "ones" means bits 19:0 or 31:0 as the field is wide. Bits 31:20 of words 4w+1 and 4w+3 ignore writes. After reset every window is empty, because its base lies above its limit.
 
 Top pfu_top
 -----------
@@ -259,12 +259,14 @@ address          access  reset  meaning
 0x1000 + 0x400i  rw      -      partition i register at word (address - 0x1000 - 0x400i) / 4, i = 0 to 3
 ===============  ======  =====  ===========================================================================
 
-A write to 0x0008 clears the count when bit 31 of the write data is set and is otherwise ignored. Every faulted walk counts, one whose directory-pointer entry is not present included.
+Bits that a register's row does not name read 0. Bit 0 of 0x0004 is set from the cycle after an invalidation is first offered on ``inv_valid`` to the cycle of its transfer, both included. In bits 11:8 a walk counts from its start until its last fill has left the walker and its second-level install, if any, is written.
+
+A write to 0x0008 clears the count when bit 31 of the write data is set and is otherwise ignored. The core reset also clears the count, and the management reset does not. Every faulted walk counts, one whose directory-pointer entry is not present included.
 
 Resets
 ------
 
-``core_rst_n`` and ``mgmt_rst_n`` are asserted asynchronously and released through synchronisers in their own clock. The synchronised core reset reaches every partition's ``rst_n`` through a pipelined tree, so every part of the core domain leaves reset in the same cycle. While its logic is in reset no port accepts a transfer: ``rp{i}_in_ready``, ``inv_ready``, ``axi_rready`` and ``reg_ack`` are low, and ``rp{i}_out_valid`` and ``axi_arvalid`` are low.
+``core_rst_n`` and ``mgmt_rst_n`` are asserted asynchronously and released through synchronisers in their own clock. The synchronised core reset reaches every partition's ``rst_n`` through a pipelined tree, so every part of the core domain leaves reset in the same cycle. While its logic is in reset no port accepts a transfer: ``rp{i}_in_ready``, ``inv_ready`` and ``reg_ack`` are low, and so is ``rp{i}_out_valid``. ``axi_arvalid`` and ``axi_rready`` are low from the assertion of ``core_rst_n`` until the walker has left reset. The walker leaves reset at the fifth rising edge of ``core_clk`` after ``core_rst_n`` rises (two synchroniser flops and three tree stages), and ``axi_rready`` rises at the sixth.
 
 Core reset alone
   Every header, miss, fill, walk and invalidation in the core domain is dropped, both caches are emptied and the peer windows return to their reset values. The directory-pointer table keeps its contents. A register access that the core side had not finished is performed again from the captured request once the core side leaves reset, because the request is still raised, and is then acknowledged once. An invalidation offered during the reset is taken after it.
