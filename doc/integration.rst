@@ -132,7 +132,7 @@ the flat run found its column up to 186 ps ahead of ``u_port3``'s registers.
 Resets
 ------
 
-``core_rst_n`` enters at the south centre and ``mgmt_rst_n`` at the north centre. Both may be asserted and released asynchronously. Each is released through a reset synchroniser in its own clock inside the top. The synchronised core reset passes a trunk flop, then one flop for each partition and one for the top's logic, and each partition registers its ``rst_n`` once more, so all partitions and the top leave reset in the same cycle. ``rst_n`` of a partition is synchronous to ``core_clk`` and is driven only by that tree. The AXI4 memory side must be reset by ``core_rst_n`` as well. What a reset of one domain alone does is given in the interface manual.
+``core_rst_n`` enters at the south centre and ``mgmt_rst_n`` at the north centre. Either may be a pulse of any length, asserted and released asynchronously. Each is released through a reset synchroniser in its own clock inside the top. The synchronised core reset passes a trunk flop, then one flop for each partition and one for the top's logic, and each partition registers its ``rst_n`` once more, so all partitions and the top leave reset in the same cycle. ``rst_n`` of a partition is synchronous to ``core_clk`` and is driven only by that tree. The AXI4 memory side must be reset by ``core_rst_n`` as well. What a reset of one domain alone does is given in the interface manual.
 
 Scan
 ----
@@ -147,7 +147,7 @@ chains      path                            clock     flops in each chain  ports
 35          top logic, register port side   mgmt_clk  88                   east
 ==========  ==============================  ========  ===================  ================================
 
-``scan_en`` is also the test enable of every clock gate and must be held low in functional mode. Chains shift at 200 MHz on every clock, with a budget of 1.5 ns on every port in shift. The longest chain takes 1,310 cycles, 6.6 us at 200 MHz.
+``scan_en`` is also the test enable of every clock gate and must be held low in functional mode. Chains shift at 200 MHz on every clock, with a budget of 1.5 ns on every port in shift. The shift mode of sign-off leaves ``scan_en`` free at both levels, so its paths to every SE pin and every clock gate's test enable are timed at both corners within the 5 ns shift period, after the same 1.5 ns input budget. A change of ``scan_en`` between shift and capture is therefore taken at the next clock edge, with the clock at the shift rate. The longest chain takes 1,310 cycles, 6.6 us at 200 MHz.
 
 Power grid
 ----------

@@ -15,8 +15,9 @@ foreach macro {fakeram7_64x28 fakeram7_64x256 fakeregfile_32x46} {
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }
 
-# shifting: every scan flop takes SI and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to every scan flop's SE pin and every clock gate's test
+# enable are timed within the shift period; the functional paths that it deselects are timed at the
+# same rate
 
 # drivers and loads of the top's wiring
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

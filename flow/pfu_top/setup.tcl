@@ -46,8 +46,10 @@ if {[file extension $stage_input] eq ".v"} {
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
-# the scan enable is static in functional mode and settles over a 5 ns shift period, where sign-off
-# times it; the flow keeps it free so that shift paths get hold repair, and skips its setup here.
+# scan_en changes only between shift and capture, and sign-off's shift mode times it within the 5 ns
+# shift period after its 1.5 ns input delay. The flow keeps it free so that shift paths get hold repair,
+# and gives its setup four core cycles, the same 3.5 ns after the 500 ps input delay of this SDC, also
+# into chain 35's registers on mgmt_clk.
 # A partition's view gives each input one setup arc: the path behind the pin less the partition's own
 # clock latency, so that it is negative where the latency is the longer (-51.5 ps at SS for inv_pasid[14]
 # on run port-15). Flat timing applies the 5% variation to both (late on the path, early on the
@@ -58,7 +60,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 # clock 30 ps of setup uncertainty; a pin's own value replaces it there, so the pins get 55.
 proc read_constraints {} {
   read_sdc $::env(PROJECT_DIR)/constraints/pfu_top/func.sdc
-  set_false_path -setup -from [get_ports scan_en]
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -hold 3 -from [get_ports scan_en]
+  set_max_delay 4000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks mgmt_clk]
   set_clock_uncertainty -setup 55 [get_pins u_port*/core_clk]
 }
 read_constraints
