@@ -23,23 +23,43 @@ proc pin_room {sta_inst side} {
 }
 
 # One round: every endpoint below the target on one side, the cells of the wrong flavour on its data path
-# (the launching register to the endpoint, as the path report lists them; a partition instance is no
-# standard cell and is left as it is) where the other side keeps its room. A round that takes the other
-# side below the target, or below where it stood, is undone. The paths are read from the report's text:
-# path objects held across a swap stopped OpenSTA (an assertion in its edge table).
+# (the launching register up to the endpoint, as the path report lists them; a partition instance is no
+# standard cell and is left as it is) where the other side keeps its room. The endpoint's own register
+# is left as it is, since its flavour also sets the check: on run top-24, RVT capture flops made hold
+# worse. A round that leaves either side worse than it stood, or the other side below the target, is
+# undone. The paths are read from the report's text: path objects held across a swap stopped OpenSTA
+# (an assertion in its edge table).
 proc swap_round {side flavour other} {
+  set before_side [sta::worst_slack -$side]
   set before_other [sta::worst_slack -$other]
   sta::redirect_string_begin
   report_checks -path_delay $side -slack_max $::target -group_path_count 500 -endpoint_path_count 1 -format full
   set text [sta::redirect_string_end]
-  set chosen [dict create]
+  set path_cells {}
+  set cells {}
   set listed 0
-  set swappable [format {_ASAP7_75t_(%s)$} [join $::swap_flavours |]]
+  set paths 0
   foreach line [split $text \n] {
-    if {![regexp {^\s+[-0-9.]+\s+[-0-9.]+ [v^] (\S+)/[^/\s]+ \((\S+)\)$} $line -> name cell]} {
+    if {[regexp {^\s+[-0-9.]+\s+data arrival time$} $line] && [llength $cells]} {
+      set endpoint [lindex $cells end 0]
+      foreach entry $cells {
+        if {[lindex $entry 0] ne $endpoint} {
+          lappend path_cells $entry
+        }
+      }
+      set cells {}
+      incr paths
       continue
     }
-    incr listed
+    if {[regexp {^\s+[-0-9.]+\s+[-0-9.]+ [v^] (\S+)/[^/\s]+ \((\S+)\)$} $line -> name cell]} {
+      lappend cells [list $name $cell]
+      incr listed
+    }
+  }
+  set chosen [dict create]
+  set swappable [format {_ASAP7_75t_(%s)$} [join $::swap_flavours |]]
+  foreach entry $path_cells {
+    lassign $entry name cell
     if {[dict exists $chosen $name] || ![regexp $swappable $cell]} {
       continue
     }
@@ -54,16 +74,18 @@ proc swap_round {side flavour other} {
     }
   }
   # a miss whose report gave no pin line would leave the round with nothing to do and no word of it
-  if {!$listed && $::stop_on_unread_report} {
-    error "touchup: $side slack below $::target ps, and no pin of a path could be read from the report"
+  if {(!$listed || !$paths) && $::stop_on_unread_report} {
+    error "touchup: $side slack below $::target ps, and no path could be read from the report"
   }
   dict for {name entry} $chosen {
     lassign $entry inst master twin
     $inst swapMaster [[ord::get_db] findMaster $twin]
   }
+  set after_side [sta::worst_slack -$side]
   set after_other [sta::worst_slack -$other]
-  if {[dict size $chosen] && $after_other < min($before_other, $::target)} {
-    puts [format "touchup: %d swaps for %s undone, %s went from %.1f to %.1f ps" [dict size $chosen] $side $other $before_other $after_other]
+  if {[dict size $chosen] && ($after_side < $before_side || $after_other < min($before_other, $::target))} {
+    puts [format "touchup: %d swaps for %s undone, %s went from %.1f to %.1f ps and %s from %.1f to %.1f ps" \
+      [dict size $chosen] $side $side $before_side $after_side $other $before_other $after_other]
     dict for {name entry} $chosen {
       lassign $entry inst master twin
       $inst swapMaster [[ord::get_db] findMaster $master]

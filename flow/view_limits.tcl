@@ -6,6 +6,32 @@
 # The limits are read from the timer with every input driven at an extreme slew and every output at an
 # extreme load, so that each cell pin behind a pin is reported with its own limit; the test slew and
 # load are taken off again, so this must come after every other report of the session.
+# Data inputs are timed at 200 ps of slew for setup and at none for hold, and their limit is no higher.
+# write_timing_model gives each input one scalar arc, timed at the slew that the session sets, and the
+# cells behind a pin slow with its slew (a BUFx2 at SS by 0.18 ps for each ps). Timed at no slew, the
+# views read u_port3's cfg_wdata up to 55 ps kinder than flat timing (runs port-21 and top-26); on run
+# port-22's global route, 200 ps moved those arcs by 45 ps.
+set view_input_slew 200.0
+
+proc data_inputs {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set ports {}
+  foreach port [all_inputs] {
+    if {[lsearch -exact $clock_ports [get_full_name $port]] < 0} { lappend ports $port }
+  }
+  if {![llength $ports]} { error "view limits: no data inputs" }
+  return $ports
+}
+
+proc set_view_input_slew {} {
+  set ports [data_inputs]
+  set_input_transition -max $::view_input_slew $ports
+  set_input_transition -min 0 $ports
+}
+
 proc view_limit_violations {} {
   set violations [dict create]
   sta::redirect_string_begin
@@ -73,7 +99,11 @@ proc write_view_limits {lib_file} {
       if {[llength [port_leaf_pins $port input]] && [lsearch -exact $clock_ports $name] < 0} { lappend unbound $name }
       continue
     }
-    dict set limits $name max_transition [format %.1f [expr {floor(10.0 * ($limit - $wire)) / 10.0}]]
+    set limit [expr {floor(10.0 * ($limit - $wire)) / 10.0}]
+    if {[lsearch -exact $clock_ports $name] < 0 && $limit > $::view_input_slew} {
+      set limit $::view_input_slew
+    }
+    dict set limits $name max_transition [format %.1f $limit]
   }
   foreach port $outputs {
     set name [get_full_name $port]

@@ -9,6 +9,8 @@ source $::env(PORT_FLOW)/setup.tcl
 set views $::env(PORT_BUILD)/views
 file mkdir $views
 extract_routed $views/$view_corner.spef
+source [file dirname $::env(PORT_FLOW)]/view_limits.tcl
+set_view_input_slew
 write_timing_model -library_name pfu_port_$view_corner $views/pfu_port_$view_corner.lib
 
 # the registers' mean clock arrival from the pin, which the top's trunk balances against; the view's
@@ -20,5 +22,4 @@ if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/pfu_port.lef
 }
 
-source [file dirname $::env(PORT_FLOW)]/view_limits.tcl
 write_view_limits $views/pfu_port_$view_corner.lib

@@ -52,6 +52,8 @@ if {$routed} {
 }
 
 # one corner a session: with several loaded, every view would get the slow clock-to-output
+source $::env(PROJECT_DIR)/flow/view_limits.tcl
+set_view_input_slew
 write_timing_model -library_name pfu_port_$corner pfu_port_$corner.lib
 set latency [open pfu_port_$corner.latency w]
 puts $latency [format %.1f [mean_clock_arrival core_clk]]
@@ -60,5 +62,4 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers pfu_port.lef
 }
 
-source $::env(PROJECT_DIR)/flow/view_limits.tcl
 write_view_limits pfu_port_$corner.lib
