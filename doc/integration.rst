@@ -147,7 +147,7 @@ chains      path                            clock     flops in each chain  ports
 35          top logic, register port side   mgmt_clk  88                   east
 ==========  ==============================  ========  ===================  ================================
 
-``scan_en`` is also the test enable of every clock gate and must be held low in functional mode. Chains shift at 200 MHz on every clock, with a budget of 1.5 ns on every port in shift. The shift mode of sign-off leaves ``scan_en`` free at both levels, so its paths to every SE pin and every clock gate's test enable are timed at both corners within the 5 ns shift period, after the same 1.5 ns input budget. A change of ``scan_en`` between shift and capture is therefore taken at the next clock edge, with the clock at the shift rate. The longest chain takes 1,310 cycles, 6.6 us at 200 MHz.
+``scan_en`` is also the test enable of every clock gate and must be held low in functional mode. Chains shift at 200 MHz on every clock, with a budget of 1.5 ns on every port in shift. A change of ``scan_en`` between shift and capture must settle within one shift period, 3.5 ns after its 1.5 ns budget. The partition's sign-off times it so in its shift mode, to every SE pin and clock-gate test enable at both corners. The top's sign-off holds ``scan_en`` in both modes, because chain 35 shifts on ``mgmt_clk`` and its paths there would fall under the 1 ns bound of the register port's crossings, so at the top only the flow times ``scan_en``, with the same 3.5 ns into both clocks' registers (``signoff/pending``). The longest chain takes 1,310 cycles, 6.6 us at 200 MHz.
 
 Power grid
 ----------

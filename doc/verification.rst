@@ -121,7 +121,7 @@ Register port with a slow core clock
 
 A thirteenth run, ``slow_core``, runs the core clock at 125 MHz, half the management clock's rate, through a management reset during a pointer read. It lies outside the specified clocks, so it is not one of the sign-off bench's runs, and ``make bench-slow-core`` runs it alone. It fails on the design as it stands::
 
-  BENCH FAIL slow_core: identification after a management reset during a pointer read at 125 MHz: register 0000 read 00064027, expected 50465501 under mask ffffffff (cycle 54479)
+  BENCH FAIL slow_core: identification after a management reset during a pointer read at 125 MHz: register 0000 read 00064027, expected 50465501 under mask ffffffff (cycle 56256)
 
 A management reset that drops a request before the core side has seen it lets the management side read the core side as idle, because the core side reports busy only once it has seen the request. The core side then captures the old request, and the new request takes its acknowledge and data. Run at other rates, the same phase passed at 500, 333, 250, 200 and 167 MHz and failed at 125, 100 and 50 MHz. At the specified 1.0 GHz the core side sees a request within three core cycles, long before the management side leaves its reset and samples ``busy``. The interface manual states the rule for a core clock at least as fast as the management clock. The run stays as a listed miss until the management side waits for the core side to see a dropped request before it starts another.
 

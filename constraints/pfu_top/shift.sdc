@@ -16,9 +16,12 @@ set typical_only [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfil
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
-# scan_en is left free, so that its paths to every scan flop's SE pin and every clock gate's test
-# enable are timed within the shift period; the functional paths that it deselects are timed at the
-# same rate
+# Every scan flop takes its scan input for the whole mode. scan_en also enables chain 35 on mgmt_clk,
+# and left free here its paths there fall under the one-period bound of the core to management
+# crossings below, which they can't meet, while a bound or cut of their own matches no path before scan
+# is inserted. The flow times them instead (flow/pfu_top/setup.tcl), and the partition's shift mode
+# times its own.
+set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -75,7 +78,3 @@ set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks core_clk]
 # synchronisers, and the read data is held until the synchronised acknowledge takes it
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mgmt_clk]
-
-# scan_en is given on core_clk's timing and also enables chain 35, which shifts on mgmt_clk at the same
-# rate with no fixed phase, so it must settle there within a shift period as well
-set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks mgmt_clk]

@@ -46,10 +46,10 @@ if {[file extension $stage_input] eq ".v"} {
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
-# scan_en changes only between shift and capture, and sign-off's shift mode times it within the 5 ns
-# shift period after its 1.5 ns input delay. The flow keeps it free so that shift paths get hold repair,
-# and gives its setup four core cycles, the same 3.5 ns after the 500 ps input delay of this SDC, also
-# into chain 35's registers on mgmt_clk.
+# scan_en changes only between shift and capture, within the 5 ns shift period after its 1.5 ns input
+# delay. The top's sign-off holds it in both modes (constraints/pfu_top/shift.sdc), so it is timed here:
+# the flow keeps it free so that shift paths get hold repair, and gives its setup four core cycles, the
+# same 3.5 ns after the 500 ps input delay of this SDC, also into chain 35's registers on mgmt_clk.
 # A partition's view gives each input one setup arc: the path behind the pin less the partition's own
 # clock latency, so that it is negative where the latency is the longer (-51.5 ps at SS for inv_pasid[14]
 # on run port-15). Flat timing applies the 5% variation to both (late on the path, early on the
