@@ -6,28 +6,31 @@
 # The limits are read from the timer with every input driven at an extreme slew and every output at an
 # extreme load, so that each cell pin behind a pin is reported with its own limit; the test slew and
 # load are taken off again, so this must come after every other report of the session.
-# Data inputs are timed at 200 ps of slew for setup and at none for hold, and their limit is no higher.
-# write_timing_model gives each input one scalar arc, timed at the slew that the session sets, and the
-# cells behind a pin slow with its slew (a BUFx2 at SS by 0.18 ps for each ps). Timed at no slew, the
-# views read u_port3's cfg_wdata up to 55 ps kinder than flat timing (runs port-21 and top-26); on run
-# port-22's global route, 200 ps moved those arcs by 45 ps.
-set view_input_slew 200.0
+# East-edge inputs are timed at 150 ps of slew for setup and at none for hold, and their limit is no
+# higher. write_timing_model gives each input one scalar arc, timed at the slew that the session sets,
+# and the cells behind a pin slow with its slew (a BUFx2 at SS by 0.18 ps for each ps). Timed at no slew,
+# the views read u_port3's cfg_wdata up to 55 ps kinder than flat timing (runs port-21 and top-26). Those
+# pins take the top's longest wires, up to 115 ps at global route on run top-27. The other inputs, from
+# the root ports' strips and the reset and scan trees, stay at no slew: at 200 ps, rp3_out_ready into
+# u_port3's out_ready missed by 19.4 ps on run top-27, where the pin saw 12 ps.
+set view_input_slew 150.0
 
-proc data_inputs {} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-  }
+proc east_inputs {} {
+  set block [ord::get_db_block]
+  set east [expr {[[$block getDieArea] xMax] - [$block micronsToDbu 0.5]}]
   set ports {}
-  foreach port [all_inputs] {
-    if {[lsearch -exact $clock_ports [get_full_name $port]] < 0} { lappend ports $port }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [[$bterm getBBox] xMax] < $east} {
+      continue
+    }
+    lappend ports [get_ports [$bterm getName]]
   }
-  if {![llength $ports]} { error "view limits: no data inputs" }
+  if {![llength $ports]} { error "view limits: no inputs on the east edge" }
   return $ports
 }
 
 proc set_view_input_slew {} {
-  set ports [data_inputs]
+  set ports [east_inputs]
   set_input_transition -max $::view_input_slew $ports
   set_input_transition -min 0 $ports
 }
@@ -81,6 +84,8 @@ proc write_view_limits {lib_file} {
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
   }
+  set east_names {}
+  foreach port [east_inputs] { lappend east_names [get_full_name $port] }
   set limits [dict create]
   set unbound {}
   foreach port $inputs {
@@ -100,7 +105,7 @@ proc write_view_limits {lib_file} {
       continue
     }
     set limit [expr {floor(10.0 * ($limit - $wire)) / 10.0}]
-    if {[lsearch -exact $clock_ports $name] < 0 && $limit > $::view_input_slew} {
+    if {[lsearch -exact $east_names $name] >= 0 && $limit > $::view_input_slew} {
       set limit $::view_input_slew
     }
     dict set limits $name max_transition [format %.1f $limit]
