@@ -512,7 +512,7 @@ Limits of the views
 -------------------
 
 - The SRAMs' timing views are typical only. Their timing carries a 10% derate, so every timing figure here, and the partition's Liberty views, are estimates.
-- The partition's Liberty views are written by ``make port-views`` from its routed database, one corner a session, from the flow's extraction written as a SPEF and read back for that corner, without the clock port's driving cell. ``make handoff`` compares 16 arcs a corner with the partition's own timing of the same paths and found them within 1.2 ps on run port-19's database. The views carry no derate: the top derates their clock-to-output arcs as cell delays, but the partition's 5% on the paths behind its input pins and on its clock tree is not in their setup and hold arcs (about 21 ps at SS on ``inv_pasid[14]``, whose setup arc is -51.5 ps since the tree is longer than the path). The top's flow (not its sign-off) therefore asks 25 ps more setup at each partition clock pin, as clock uncertainty; flat timing is the check. Each pin of the views carries limits, which ``flow/view_limits.tcl`` writes into the view that ``write_timing_model`` made, at that view's corner. An input pin's ``max_transition`` is the lowest ``max_transition`` of the cells that it drives inside the partition (320 ps for every ASAP7 cell) less the slew that the partition's wire to them adds. On run port-20 the data pins came to 304.9 to 320.0 ps at SS and ``core_clk`` to 286.9 ps. An output pin gets the ``max_capacitance`` that its output buffer may still drive (184.3 fF) and that buffer's ``max_transition``. The top's own repair and sign-off therefore judge the wire into every partition pin. The top's routed repair upsizes the driver of each wire into a partition pin that comes within 30 ps of the pin's limit, and flat timing judges the slew at the cells behind every partition pin against their own Liberty limits. Before the views had limits, the longest east-edge input wires reached a partition pin with up to 364 ps (``u_port0``'s ``cfg_wdata``, runs top-18 and top-19).
+- The partition's Liberty views are written by ``make port-views`` from its routed database, one corner a session, from the flow's extraction written as a SPEF and read back for that corner, without the clock port's driving cell. ``make handoff`` compares 16 arcs a corner with the partition's own timing of the same paths and found them within 1.2 ps on run port-19's database. The views carry no derate, since ``write_timing_model`` leaves the derates out (run port-22 gave the same arcs with derates of 1.0 and 1.5): the top derates their clock-to-output arcs as cell delays, but the partition's 5% on the paths behind its input pins and on its clock tree is not in their setup and hold arcs (about 21 ps at SS on ``inv_pasid[14]``, whose setup arc is -51.5 ps since the tree is longer than the path). Each input arc is timed at one slew at the pin. The east-edge inputs, which take the top's longest wires, are timed at 150 ps for setup and at none for hold, and the other inputs at none, so a slower edge at one of those makes its view kinder than flat timing (a BUFx2 at SS slows by 0.18 ps for each ps of input slew). The top's flow (not its sign-off) therefore asks 25 ps more setup at each partition clock pin, as clock uncertainty; flat timing is the check. Each pin of the views carries limits, which ``flow/view_limits.tcl`` writes into the view that ``write_timing_model`` made, at that view's corner. An input pin's ``max_transition`` is the lowest ``max_transition`` of the cells that it drives inside the partition (320 ps for every ASAP7 cell) less the slew that the partition's wire to them adds, and at most 150 ps on the east edge, the slew at which its arcs are timed. On run port-22 the other data pins came to 303.8 to 319.8 ps at SS and ``core_clk`` to 287.4 ps. An output pin gets the ``max_capacitance`` that its output buffer may still drive (184.3 fF) and that buffer's ``max_transition``. The top's own repair and sign-off therefore judge the wire into every partition pin. Each east-edge input of ``u_port0``, ``u_port2`` and ``u_port3`` is driven by a BUFx4f in the band's rows below its pin, so that the channel's wire is driven from its foot. The top's routed repair upsizes the driver of each wire into a partition pin that comes within 30 ps of the pin's limit, and flat timing judges the slew at the cells behind every partition pin against their own Liberty limits. Before the views had limits, the longest east-edge input wires reached a partition pin with up to 364 ps (``u_port0``'s ``cfg_wdata``, runs top-18 and top-19).
 - Each view has the mean arrival of the partition's registers from its clock pin beside it (``pfu_port_CORNER.latency``), which the top's trunk is balanced against. The views' own clock tree paths give only the earliest and the latest sink.
 - The partition's abstract blocks M1 to M6 over its whole outline, so the top routes over a partition only on M7 and above.
 - ASAP7 has no LVS deck and no antenna rules. Sign-off's lvs traces the GDS's metal to the cells' pins, and no antenna check has anything to judge.

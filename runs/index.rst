@@ -84,7 +84,7 @@ the standard cells' (taps included), without the macros. The records give the to
    * - ``pfu_port_route.rst``, run 7
      - port-7a
      - as run 6, layer adjustment 0.25, incremental route after repair
-     - global route, stopped after 13 minutes in the incremental route
+     - global route, then stopped after 13 minutes in the incremental route
      - -73.7 before repair
      - 
      - -36.4 before repair
@@ -164,7 +164,7 @@ the standard cells' (taps included), without the macros. The records give the to
    * - ``pfu_port_route.rst``, run 8
      - port-8c
      - as run 8, no setup margin, hold margin 5 ps, 100 iterations (the script as it stands)
-     - global route, stopped after 12 minutes in the incremental route
+     - global route, then stopped after 12 minutes in the incremental route
      - +1.8 before the incremental route
      - 
      - -3.8 before the incremental route
@@ -519,6 +519,36 @@ the standard cells' (taps included), without the macros. The records give the to
      - 0 (global route)
      - 0 (router)
      - 4,220 um2 (sign-off, the top's own cells)
+   * - ``reset_port_views.rst``
+     - port-22
+     - 6743309 to detailed route, then 107c409 (routed repair, swaps, views at a955e17); new machine
+     - GDS and views; SIGNOFF PASS (28 passed, ``--record``)
+     - +12.9 at sign-off
+     - 0
+     - +1.9 at sign-off
+     - 0 (global route)
+     - 0 (router)
+     - 5,077 um2 (sign-off)
+   * - ``reset_port_views.rst``
+     - top-27
+     - 107c409, views of run port-22's detailed-route database, every data input timed at 200 ps
+     - global route, then stopped
+     - -19.4 (flow, ``rp3_out_ready``)
+     - -63.0
+     - +8.3 (flow)
+     - not read
+     - not reached
+     - not measured
+   * - ``reset_port_views.rst``
+     - top-28
+     - a955e17, views of run port-22's detailed-route database
+     - routed repair, before routing again
+     - +16.5 (flow, repaired; -6.8 at detailed route)
+     - 0
+     - +6.0 (flow)
+     - 0 (global route)
+     - 0 (router, detailed route)
+     - not measured
 
 Release 1.0
 -----------
@@ -529,6 +559,9 @@ since its freeze and the times of ``make signoff`` and ``make ci``.
 
 The record `Release 1.0.1 candidate <release_1_0_1.rst>`_ gives the whole ``make signoff`` of 98201c3
 (runs port-21 and top-26), which did not sign off the top.
+
+The record `Runs port-22, top-27 and top-28 <reset_port_views.rst>`_ gives the trials of the changes
+since then, on a new machine.
 
 Pictures
 --------

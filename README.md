@@ -8,11 +8,11 @@ The top of run top-23 as `make top-image` draws it: the four partitions as their
 
 Release 1.0, commit faf2398 (design files of ebcc69e), is signed off: one `make signoff` in a clean clone built runs port-19 and top-23, on which `signoff run` ended `SIGNOFF PASS pfu_port: 29 passed` and `SIGNOFF PASS pfu_top: 30 passed` and every project check passed, as the run record [Release 1.0](runs/release_1_0.rst) gives. The table below is that release's.
 
-The commits after it give each partition pin a transition or load limit in the partition's views, judge the slew at every partition pin in `make flat-timing`, upsize the drivers of wires that come near a pin's limit in the top's routed repair, and redo a stage only when its sources' content changes. They are not signed off. Their candidate for release 1.0.1, commit 98201c3, was built by one `make signoff` in a clean clone (runs port-21 and top-26). `SIGNOFF PASS pfu_port: 29 passed`, but the top's sign-off failed on slew at three of `u_port0`'s input pins, which the views now judge (346.2 ps against 319.2 ps), with its other 29 items passing, and flat timing failed on those wires and on -29.6 ps of setup at `u_port3`'s east-edge inputs. Every other project check passed. The record [Release 1.0.1 candidate](runs/release_1_0_1.rst) gives the run, and `signoff/pending` lists each miss.
+The commits after it are not signed off, and release 1.0.1 is not cut. Its first candidate, 98201c3 (runs port-21 and top-26, record [Release 1.0.1 candidate](runs/release_1_0_1.rst)), failed the top's sign-off on slew at three of `u_port0`'s input pins and flat timing at `u_port3`'s east-edge inputs. The commits since then close the AXI4 read port as soon as `core_rst_n` is asserted (d5aabba, with a testbench phase of short reset pulses that fails on the earlier RTL), time `scan_en` in the partition's shift mode and in the top's flow, buffer every east-edge partition input in the strip below its pin, time those inputs in the partition's views at 150 ps of slew, keep the swap stage off endpoint registers, and add the interface manual's missing rules. The partition of these commits passed its sign-off on run port-22 (`SIGNOFF PASS pfu_port: 28 passed`, setup +12.9 ps, hold +1.9 ps), and the top ran as a trial on that partition's detailed-route views to its routed repair (run top-28, slew at every partition input at most 114 ps, against 346 ps on run top-26), without sign-off or flat timing (record [Runs port-22, top-27 and top-28](runs/reset_port_views.rst)). No whole `make signoff` ran on them. `signoff/pending` lists each miss.
 
 ## Targets and results
 
-Slack is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10% on the typical-only SRAM views and 30 ps of setup uncertainty, so every timing figure is an estimate. Sign-off's figures come from `signoff run` within the release's `make signoff`, on the named run's GDS. `runs/signoff.csv` holds the figures that the record item compares: the partition's from run port-17, which run port-19 matched in every figure, and the top's from run top-21 but for its cell area and wire length, which come from run top-23's first GDS (the threshold swap changed neither). Every run is listed in [Runs](runs/index.rst). The commit is the one whose files built the run or ran the check: the partition's stages of run port-19 ran at 3f78d96, whose partition files are those of ebcc69e, and the top's last stages, both sign-offs and the checks at ebcc69e.
+Slack is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10% on the typical-only SRAM views and 30 ps of setup uncertainty, so every timing figure is an estimate. Sign-off's figures come from `signoff run` within the release's `make signoff`, on the named run's GDS. `runs/signoff.csv` holds the figures that the record item compares: the partition's from run port-22 (release 1.0's run port-19 matched run port-17's, which they replace since the shift mode now times `scan_en`), and the top's from run top-21 but for its cell area and wire length, which come from run top-23's first GDS (the threshold swap changed neither). Every run is listed in [Runs](runs/index.rst). The commit is the one whose files built the run or ran the check: the partition's stages of run port-19 ran at 3f78d96, whose partition files are those of ebcc69e, and the top's last stages, both sign-offs and the checks at ebcc69e.
 
 | target | specification | result | run | commit |
 |---|---|---|---|---|
@@ -55,7 +55,7 @@ Slack is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10
 
 Closed: the specification, interface manual, integration notes and design review; both Murphi models (`make model`) and the Python reference model; the RTL of both levels at full size with `CONTEXT_WAYS` = 2, frozen at e9b1f63 with the three later changes that the run record "Release 1.0" lists; the self-checking top-level bench with twelve runs, coverage and mutants in CI; the four-state simulation (`make xcheck`, in CI); the constraints by mode for both levels, with the partition's budgets set once more from the first flat run and reviewed; both flows to GDS and views; the scan shift simulation and the scan-input proof on the final netlists; the release's `make signoff` with SIGNOFF PASS at both levels and every project check passing; flat timing with no violation at any instance's ports; `make handoff`, which writes the views for chip integration (27 files on runs port-19 and top-23, Liberty check within 1.2 ps).
 
-Open: the release 1.0.1 candidate did not sign off (above). The wires into `u_port0`'s east-edge inputs came over the cells' 320 ps after the top's routed repair routed every signal wire again (up to 346.9 ps on run top-26, the flow's extraction), and the partition's views are about 55 ps kinder than flat timing at inputs with the partition's hold buffers behind them (`u_port3`'s `cfg_wdata`, -29.6 ps flat on run top-26 with the flow's extraction). The top's swap stage can swap a hold endpoint's own register to RVT, whose hold time is larger (run top-24, on paths from `scan_en` that sign-off holds constant). The flow does not always repeat between machines, and the lowest margins of release 1.0 are small (+2.9 ps of partition hold, +3.0 ps of flat setup and +3.2 ps of flat hold); the integration notes give the spread seen between builds (section "Margins and repeatability"). The register port's reset rule fails with the core clock below the management clock's rate, outside the specified clocks (`make bench-slow-core`, verification manual). A throughput count with fills inside the measured window was not run. The mutants that survive are listed in the verification manual.
+Open: release 1.0.1 needs one whole `make signoff` in a clean clone of the commits above (about four hours), which has not run. The top's sign-off does not time `scan_en`, because chain 35 shifts on `mgmt_clk` and those paths fall under the 1 ns bound of the register port's crossings; the top's flow times it (`signoff/pending`). The partition's views carry no derate, which `write_timing_model` leaves out, so the top's flow asks 25 ps more setup at each partition clock pin; inputs other than the east edge are timed at no slew. A root port's `rp{i}_in_ready` can take headers for up to three cycles after `core_rst_n` falls, before the partitions' reset acts, and those headers are dropped; no test covers it. The interface manual gives the configuration channel's `cfg_ack` two to eight cycles after `cfg_req`, and the partition always answers in two. The flow does not always repeat between machines, and the lowest margins of release 1.0 are small (+2.9 ps of partition hold, +3.0 ps of flat setup and +3.2 ps of flat hold); the integration notes give the spread seen between builds (section "Margins and repeatability"). The register port's reset rule fails with the core clock below the management clock's rate, outside the specified clocks (`make bench-slow-core`, verification manual). A throughput count with fills inside the measured window was not run. The mutants that survive are listed in the verification manual.
 
 ## Tools
 
