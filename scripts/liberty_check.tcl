@@ -1,4 +1,5 @@
-# the partition's database timed as its views are written: one corner, no input driver
+# the partition's database timed as its views are written: one corner, no input driver, the views'
+# input slew
 set stage_input $::env(LIBERTY_CHECK_ODB)
 set ::clock_tree_built 1
 set corner $::env(LIBERTY_CHECK_CORNER)
@@ -15,6 +16,12 @@ write_spef $work/pfu_port.spef
 read_spef $work/pfu_port.spef
 report_parasitic_annotation -report_unannotated
 file delete $work/pfu_port.spef
+
+# the east-edge inputs at the slew at which the views time them (flow/view_limits.tcl), as
+# flow/pfu_port/views.tcl sets it before write_timing_model; at no slew their setup arcs read up to
+# 39.6 ps below the views' on run port-23
+source [file dirname $::env(PORT_FLOW)]/view_limits.tcl
+set_view_input_slew
 
 # worst path of each arc and transition, with the SDC's derates and then without them, as the
 # timing model is made without them
