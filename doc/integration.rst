@@ -3,7 +3,7 @@ Integration notes
 
 ``pfu_top`` is delivered to chip integration as one hard block. It contains four placements of the hardened partition ``pfu_port``, one for each root port, and the top's own logic and macros in a centre column between the second and third partitions. The processor carries two of these blocks. Ports, formats and register maps are given in the interface manual, and the structure, floorplan derivations and timing budgets in the specification.
 
-The figures below come from the release run, ``make signoff`` in a clean clone of the repository: run port-19 of the partition and run top-23 of the top, both signed off within it (``runs/pfu_port_closure.rst``, ``runs/pfu_top_closure.rst``). A section that gives an earlier run names it. ``signoff/pending`` lists no open item.
+The delivered block is release 1.0.1: run port-23 of the partition and run top-30 of the top, both signed off (record "Release 1.0.1"). Each figure names its run. Where a section gives runs port-19 and top-23, those are release 1.0's, and they were not measured again for release 1.0.1. The sections on static drop, flat timing, and margins give release 1.0.1's figures. ``signoff/pending`` lists the open items: ``scan_en`` is untimed in the top's sign-off (section "Scan").
 
 Levels and outlines
 -------------------
@@ -169,10 +169,10 @@ The top's M7 straps land on the partitions' M6 straps, and the top's own M5 and 
 The measured drops, from sign-off on each level and their sum from ``make ir-split`` (``build/reports/ir_split.txt``):
 
 ====  ==================  ================  ======  =====
-rail  pfu_port (port-19)  pfu_top (top-23)  sum     limit
+rail  pfu_port (port-23)  pfu_top (top-30)  sum     limit
 ====  ==================  ================  ======  =====
-VDD   0.705%              1.439%            2.144%  3%
-VSS   0.804%              1.629%            2.433%  3%
+VDD   0.789%              1.342%            2.131%  3%
+VSS   0.804%              1.253%            2.057%  3%
 ====  ==================  ================  ======  =====
 
 The top meets its 2.0% with M7 straps at 5.4 um, M8 at 12.5 um and M6 straps over its macros. The
@@ -336,12 +336,14 @@ port at both corners (at least +1.0 ps at FF), and setup at FF everywhere (at le
 ``u_port0`` by 13.6 ps: the top's part of the worst path is 650 ps against the 550 ps budget, and
 ``u_port3`` has nine hold buffers behind the pin, so both sides of that boundary still need work.
 
-On the release run (runs port-19 and top-23, ``make flat-timing``) every one of the 72 groups meets its
-budget at both corners, and the make target passes. At SS the lowest setup slack through a port is
-+3.0 ps (the scan outputs of ``u_port3``) and the lowest hold +50.4 ps; at FF the lowest setup is
-+196.2 ps and the lowest hold +3.2 ps (the ``out_*`` inputs of ``u_port3``). The design's worst paths
-are those two, +3.0 ps of setup at SS and +3.2 ps of hold at FF. On run top-21 with run port-17 the
-lowest were +10.0 ps of setup (``u_port3``'s east-edge inputs, +35.1 ps now) and +10.8 ps of hold. The flat run counts the top's own port budgets from
+On release 1.0.1 (runs port-23 and top-30, ``make flat-timing``) every one of the 72 groups meets its
+budget at both corners, every partition pin's net is within its cells' limits, and the make target
+passes. At SS the lowest setup slack through a port is +15.3 ps (the scan outputs of ``u_port3``) and
+the lowest hold +59.4 ps. At FF the lowest setup is +206.8 ps and the lowest hold +10.0 ps (the
+``out_*`` inputs of ``u_port1``). The design's worst paths are +12.8 ps of setup at SS and +1.9 ps of
+hold at FF, the latter the partition's own sign-off figure. ``u_port3``'s east-edge inputs read
++43.0 ps at SS. On release 1.0 (runs port-19 and top-23) the lowest were +3.0 ps of setup and +3.2 ps of
+hold. The flat run counts the top's own port budgets from
 the top's reference register, as the top's sign-off does (``runs/flat_timing.rst``).
 
 The scan inputs reach only the SI pins of scan flops whose SE follows ``scan_en``
@@ -352,68 +354,84 @@ mode still times them at 200 MHz, and their hold stays checked in both modes.
 Margins and repeatability
 -------------------------
 
-The views and the flat run carry small margins. The lowest are these (ps):
+The views and the flat run carry small margins. The lowest of release 1.0.1 are these (ps):
 
 ======================================  =====  ============================================  ================
 margin                                  slack  where                                         runs
 ======================================  =====  ============================================  ================
-partition hold at FF, before the swaps  -1.2   tag macro's write data                        port-16, port-19
-partition hold at FF, after the swaps   +2.9   a scan path in ``u_windows``                  port-17, port-19
-flat setup at SS                        +3.0   scan outputs of ``u_port3``                   port-19, top-23
-flat hold at FF                         +3.2   ``out_*`` inputs of ``u_port3``               port-19, top-23
+partition hold at FF                    +1.9   inside the partition (no threshold swap)      port-22, port-23
+partition setup at SS                   +12.9                                                port-22, port-23
+top setup at SS, before the swaps       -20.8  after the routed repair routes again          top-30
+top setup at SS, after the swaps        +12.8  sign-off                                      top-30
+flat setup at SS                        +12.8  whole design; +15.3 at ``u_port3``'s scan     port-23, top-30
+                                               outputs, the lowest port group
+flat hold at FF                         +1.9   whole design, the partition's own figure;     port-23, top-30
+                                               +10.0 at ``u_port1``'s ``out_*`` inputs
 ======================================  =====  ============================================  ================
 
-The flow's clock tree, repair and routing steps run on 8 threads and do not always repeat. Runs
-port-16 and port-19, from the same partition files on two machines, gave the same flow figures to the
-tenth of a ps. Run port-18, from the same files on another machine, parted from them at global
-routing, and runs port-20 and port-21, on another machine, parted at the clock tree and repeated each
-other to the tenth of a ps. So far a build has repeated on one machine at one thread count, and builds
-on different machines have landed within 4.1 ps of setup and 3.1 ps of hold of each other before the
-swaps. Partition flow
-figures, setup at SS and hold at FF (ps):
+The flow's clock tree, repair and routing steps run on 8 threads and do not always repeat between
+machines. On one machine at one thread count they have repeated every time:
 
-=====================================  ======================  ======================  ======================
-stage                                  port-19 (as port-16)    port-18                 port-20 (as port-21)
-=====================================  ======================  ======================  ======================
-global route and repair                +0.3 / +3.2             -0.7 / +3.0             -2.3 / +2.0
-detailed route                         +0.9 / -11.0            +2.5 / -11.4            +3.7 / -11.4
-routed repair, before                  -6.3 / +0.2             -4.3 / +0.7             -4.4 / -0.7
-routed repair, repaired                +18.1 / +10.1           +16.2 / +10.0           +25.2 / +10.0
-routed again                           +9.1 / -1.2             +13.2 / +1.9            +10.9 / +1.7
-threshold swaps                        +9.1 / +2.9             +13.2 / +1.9 (no swap)  +10.9 / +1.7 (no swap)
-sign-off                               +9.1 / +2.9             +12.9 / +1.9            +10.9 / +1.7 (port-21)
-=====================================  ======================  ======================  ======================
+- runs port-16 and port-19 gave the same flow figures to the tenth of a ps;
+- runs port-20 and port-21 did too, and so did runs port-22 and port-23, whose views are the same byte
+  for byte.
 
-The top moves most where its routed repair routes every signal wire again: on run top-23 that step took
-setup from +13.2 to -2.1 ps, and the swap stage brought it to +8.0 ps by moving one repeater to LVT.
-With the routed repair's earlier setup margin of 15 ps, runs port-14 and port-15 from one set of files
-ended at +7.4 and -2.5 ps of setup at sign-off. On run top-26 it took setup from +14.1 to +1.5 ps and
-moved the slew at the wires into ``u_port0``'s east-edge inputs by up to about 45 ps, past the limit
-on three of them (``runs/flat_timing.rst``, section "Slew at the partition pins").
+Between machines, builds from the same files have parted at the clock tree or at global routing:
 
-The views are kinder than flat timing where the partition's routed repair put hold buffers behind an
-input pin, since a view's setup arc carries neither the partition's 5% derate nor the wire's slew
-into those buffers as flat timing sees it. At ``u_port3``'s ``cfg_wdata[3]``, with four such buffers on
-run port-20, the flow read +21.9 ps with its 25 ps margin on the view and flat timing -8.3 ps (run
-top-25), about 55 ps apart. On run port-19 that gap was covered: ``u_port3``'s east-edge inputs read
-+35.1 ps flat with run top-23. The margins in place now (25 ps of setup and 10 ps of
-hold in the partition's routed repair, a last stage of threshold swaps at each level, the channel
-buffers and 25 ps of setup at the partitions' inputs in the top's flow) carried the release run. Whether
-they carry every rebuild is not known.
+- run port-18 parted from port-16 and port-19 at global routing;
+- runs port-20 and port-21 parted from them at the clock tree;
+- runs port-22 and port-23 parted from port-21 at the clock tree.
 
-The delivered views, netlists and GDS are those of runs port-19 and top-23, and the figures in these
-notes hold for them. A rebuild from the same files can repeat them to the tenth of a ps, or part from
-them at global routing and land a few ps either side, as run port-18 did by 4.1 ps of setup and 3.1 ps
-of hold before the swaps. With margins of about 3 ps, a rebuilt level can therefore fall short by a few
-ps, and the swap stage mends only what a change of threshold flavour can cover. An integrator who
-rebuilds either level should run both levels' sign-off and ``make flat-timing`` on the rebuilt databases
-and use the new views only when both pass. The top's sign-off and flat timing hold only for the
+Such builds have landed within 4.1 ps of setup and 3.1 ps of hold of each other before the swaps. A
+change of thread count parts a build too: the top's trial run top-29, on 6 threads with the views of
+run top-30, parted from it at global routing by 0.1 ps. Partition flow figures, setup at SS and hold at
+FF (ps):
+
+=====================================  ======================  ======================  ======================  ======================
+stage                                  port-19 (as port-16)    port-18                 port-20 (as port-21)    port-23 (as port-22)
+=====================================  ======================  ======================  ======================  ======================
+global route and repair                +0.3 / +3.2             -0.7 / +3.0             -2.3 / +2.0             -0.7 / +3.0
+detailed route                         +0.9 / -11.0            +2.5 / -11.4            +3.7 / -11.4            +2.5 / -11.4
+routed repair, before                  -6.3 / +0.2             -4.3 / +0.7             -4.4 / -0.7             -4.3 / +0.7
+routed repair, repaired                +18.1 / +10.1           +16.2 / +10.0           +25.2 / +10.0           +16.2 / +10.0
+routed again                           +9.1 / -1.2             +13.2 / +1.9            +10.9 / +1.7            +13.2 / +1.9
+threshold swaps                        +9.1 / +2.9             +13.2 / +1.9 (no swap)  +10.9 / +1.7 (no swap)  +13.2 / +1.9 (no swap)
+sign-off                               +9.1 / +2.9             +12.9 / +1.9            +10.9 / +1.7 (port-21)  +12.9 / +1.9
+=====================================  ======================  ======================  ======================  ======================
+
+The top moves most where its routed repair routes every signal wire again. The swap stage then moves
+repeaters and gates on the worst paths to LVT:
+
+- run top-23: setup went from +13.2 to -2.1 ps, and the swaps brought it to +8.0 ps;
+- run top-26: setup went from +14.1 to +1.5 ps, and the slew into ``u_port0``'s east-edge inputs moved
+  by up to about 45 ps;
+- run top-30: setup went from +10.7 to -20.8 ps, and 37 swaps brought it to +12.0 ps in the flow and
+  +12.8 ps at sign-off;
+- run top-29: setup went from +10.4 to -10.0 ps, and 8 swaps brought it to +7.8 ps.
+
+That spread, up to 31.5 ps, is larger than the routed repair's setup margin of 10.3 ps. The release
+relies on the swap stage to cover it.
+
+Since a955e17 the views time the east-edge inputs at 150 ps of slew, and since 107c409 each of those
+inputs has a buffer in the strip below its pin. Before that, the views' setup arcs carried neither the
+wire's slew nor the partition's 5% derate, and they were up to about 55 ps kinder than flat timing at
+``u_port3``'s ``cfg_wdata`` (run top-26: -29.6 ps flat). On runs port-23 and top-30, ``u_port3``'s
+east-edge inputs read +43.0 ps flat at SS, and the highest slew behind an east-edge input pin was
+109 ps. The views still carry no derate, and the top's flow keeps its 25 ps of setup at the
+partitions' clock pins for it.
+
+The delivered views, netlists and GDS are those of runs port-23 and top-30, and the figures in these
+notes hold for them. A rebuild from the same files on another machine can part from them and land a few
+ps either side. With margins of about 2 ps of hold, a rebuilt level can therefore fall short by a few ps,
+and the swap stage mends only what a change of threshold flavour can cover. An integrator who rebuilds
+either level should run both levels' sign-off and ``make flat-timing`` on the rebuilt databases, and
+should use the new views only when both pass. The top's sign-off and flat timing hold only for the
 partition build that they read, so a rebuilt partition needs both again.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views for integration into ``build/handoff`` from the final databases of both levels: the GDS of the partition alone and of the merged top, both levels' LEF abstracts, the partition's Liberty at slow, typical and fast with its mean insertion delay at each, both netlists, SPEF of both levels at both corners (one corner a session), the SDC of each mode of each level, the partition's budget table generated from ``signoff/pfu_port.toml``, and the flat timing reports at both corners with the worst path of each port group and instance. A manifest gives each file's size and SHA-256. The target fails when any file cannot be written or is empty, and ``make handoff-bad-case`` shows four such failures. On runs port-19 and top-23 it wrote all 27 files, and its check passed. The SDC files source the sign-off tool's ``sdc.tcl`` for their mean-arrival reference, which is not part of the hand-off.
+``make handoff`` writes the views for integration into ``build/handoff`` from the final databases of both levels: the GDS of the partition alone and of the merged top, both levels' LEF abstracts, the partition's Liberty at slow, typical and fast with its mean insertion delay at each, both netlists, SPEF of both levels at both corners (one corner a session), the SDC of each mode of each level, the partition's budget table generated from ``signoff/pfu_port.toml``, and the flat timing reports at both corners with the worst path of each port group and instance. A manifest gives each file's size and SHA-256. The target fails when any file cannot be written or is empty, and ``make handoff-bad-case`` shows four such failures. On runs port-19 and top-23 it wrote all 27 files, and its check passed. On runs port-23 and top-30 (release 1.0.1) it wrote all 27 files. The partition's Liberty views carry their pin limits: 555 pins with a ``max_transition`` and 254 with a ``max_capacitance`` in each view. Its Liberty check passed, with 48 arcs within 1.3 ps, once the check timed the east-edge inputs at the views' 150 ps of slew (0a2d538). Before that, 6 of 48 arcs failed, by up to 39.6 ps at ``fill_valid``. The SDC files source the sign-off tool's ``sdc.tcl`` for their mean-arrival reference, which is not part of the hand-off.
 
 The hand-off also times a few arcs of the partition's Liberty against the same paths on the partition's final database at that corner, with its extracted wires and the SDC as the views read it (no input driver, no derate). Rising and falling transitions, on run port-19, whose figures are run port-17's to the tenth of a ps (``build/handoff/liberty_check.rst`` has TT and the derated figures too):
 
@@ -512,7 +530,7 @@ Limits of the views
 -------------------
 
 - The SRAMs' timing views are typical only. Their timing carries a 10% derate, so every timing figure here, and the partition's Liberty views, are estimates.
-- The partition's Liberty views are written by ``make port-views`` from its routed database, one corner a session, from the flow's extraction written as a SPEF and read back for that corner, without the clock port's driving cell. ``make handoff`` compares 16 arcs a corner with the partition's own timing of the same paths and found them within 1.2 ps on run port-19's database. The views carry no derate, since ``write_timing_model`` leaves the derates out (run port-22 gave the same arcs with derates of 1.0 and 1.5): the top derates their clock-to-output arcs as cell delays, but the partition's 5% on the paths behind its input pins and on its clock tree is not in their setup and hold arcs (about 21 ps at SS on ``inv_pasid[14]``, whose setup arc is -51.5 ps since the tree is longer than the path). Each input arc is timed at one slew at the pin. The east-edge inputs, which take the top's longest wires, are timed at 150 ps for setup and at none for hold, and the other inputs at none, so a slower edge at one of those makes its view kinder than flat timing (a BUFx2 at SS slows by 0.18 ps for each ps of input slew). The top's flow (not its sign-off) therefore asks 25 ps more setup at each partition clock pin, as clock uncertainty; flat timing is the check. Each pin of the views carries limits, which ``flow/view_limits.tcl`` writes into the view that ``write_timing_model`` made, at that view's corner. An input pin's ``max_transition`` is the lowest ``max_transition`` of the cells that it drives inside the partition (320 ps for every ASAP7 cell) less the slew that the partition's wire to them adds, and at most 150 ps on the east edge, the slew at which its arcs are timed. On run port-22 the other data pins came to 303.8 to 319.8 ps at SS and ``core_clk`` to 287.4 ps. An output pin gets the ``max_capacitance`` that its output buffer may still drive (184.3 fF) and that buffer's ``max_transition``. The top's own repair and sign-off therefore judge the wire into every partition pin. Each east-edge input of ``u_port0``, ``u_port2`` and ``u_port3`` is driven by a BUFx4f in the band's rows below its pin, so that the channel's wire is driven from its foot. The top's routed repair upsizes the driver of each wire into a partition pin that comes within 30 ps of the pin's limit, and flat timing judges the slew at the cells behind every partition pin against their own Liberty limits. Before the views had limits, the longest east-edge input wires reached a partition pin with up to 364 ps (``u_port0``'s ``cfg_wdata``, runs top-18 and top-19).
+- The partition's Liberty views are written by ``make port-views`` from its routed database, one corner a session, from the flow's extraction written as a SPEF and read back for that corner, without the clock port's driving cell. ``make handoff`` compares 16 arcs a corner with the partition's own timing of the same paths and found them within 1.2 ps on run port-19's database and within 1.3 ps on run port-23's, with the east-edge inputs at the views' slew. The views carry no derate, since ``write_timing_model`` leaves the derates out (run port-22 gave the same arcs with derates of 1.0 and 1.5): the top derates their clock-to-output arcs as cell delays, but the partition's 5% on the paths behind its input pins and on its clock tree is not in their setup and hold arcs (about 21 ps at SS on ``inv_pasid[14]``, whose setup arc is -51.5 ps since the tree is longer than the path). Each input arc is timed at one slew at the pin. The east-edge inputs, which take the top's longest wires, are timed at 150 ps for setup and at none for hold, and the other inputs at none, so a slower edge at one of those makes its view kinder than flat timing (a BUFx2 at SS slows by 0.18 ps for each ps of input slew). The top's flow (not its sign-off) therefore asks 25 ps more setup at each partition clock pin, as clock uncertainty; flat timing is the check. Each pin of the views carries limits, which ``flow/view_limits.tcl`` writes into the view that ``write_timing_model`` made, at that view's corner. An input pin's ``max_transition`` is the lowest ``max_transition`` of the cells that it drives inside the partition (320 ps for every ASAP7 cell) less the slew that the partition's wire to them adds, and at most 150 ps on the east edge, the slew at which its arcs are timed. On run port-22 the other data pins came to 303.8 to 319.8 ps at SS and ``core_clk`` to 287.4 ps. An output pin gets the ``max_capacitance`` that its output buffer may still drive (184.3 fF) and that buffer's ``max_transition``. The top's own repair and sign-off therefore judge the wire into every partition pin. Each east-edge input of ``u_port0``, ``u_port2`` and ``u_port3`` is driven by a BUFx4f in the band's rows below its pin, so that the channel's wire is driven from its foot. The top's routed repair upsizes the driver of each wire into a partition pin that comes within 30 ps of the pin's limit, and flat timing judges the slew at the cells behind every partition pin against their own Liberty limits. Before the views had limits, the longest east-edge input wires reached a partition pin with up to 364 ps (``u_port0``'s ``cfg_wdata``, runs top-18 and top-19).
 - Each view has the mean arrival of the partition's registers from its clock pin beside it (``pfu_port_CORNER.latency``), which the top's trunk is balanced against. The views' own clock tree paths give only the earliest and the latest sink.
 - The partition's abstract blocks M1 to M6 over its whole outline, so the top routes over a partition only on M7 and above.
 - ASAP7 has no LVS deck and no antenna rules. Sign-off's lvs traces the GDS's metal to the cells' pins, and no antenna check has anything to judge.

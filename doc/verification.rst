@@ -50,7 +50,7 @@ The six counterexamples that the Murphi models gave for wrong readings of the ru
 Mutants
 -------
 
-signoff draws mutants of the RTL and counts a mutant as caught when some run fails or hangs. The bars are 26 of 30 over all modules and 14 of 20 in control logic. The last run, ``signoff run signoff/pfu_top.toml -j 4 --only bench,coverage,mutants`` on the bench of this landing, caught 29 of 30 and 17 of 20, with the same verdicts as the run before it, and took 418 s on 4 cores (416 s of it mutants). An earlier run caught 27 of 30 and 16 of 20. The sign-off of run top-23 within the release's ``make signoff`` caught 29 of 30 and 17 of 20 with the same four survivors.
+signoff draws mutants of the RTL and counts a mutant as caught when some run fails or hangs. The bars are 26 of 30 over all modules and 14 of 20 in control logic. The last run, ``signoff run signoff/pfu_top.toml -j 4 --only bench,coverage,mutants`` on the bench of this landing, caught 29 of 30 and 17 of 20, with the same verdicts as the run before it, and took 418 s on 4 cores (416 s of it mutants). An earlier run caught 27 of 30 and 16 of 20. The sign-off of run top-23 within the release's ``make signoff`` caught 29 of 30 and 17 of 20 with the same four survivors. The sign-offs of run top-30 within release 1.0.1's ``make signoff`` caught the same 29 of 30 and 17 of 20, with survivors 12, 93, 94 and 98, the four below.
 
 Mutants 0 and 99 leave the valid flop of way 2 in second-level set 0x60 (mutant 0) or 0xce (mutant 99) set while an install replaces that way. A lookup taken in the cycle after the install's reads the old tag row, finds the flop still set, and fills its slot with the entry that the install writes. The ``fills`` run now aims at this cycle. The bench copies the second-level and context-cache set hashes from the RTL and, after a core reset, fills one second-level set with four keys of port 1, which two more keys of their context set push out of the partition's context cache. Four new keys of port 2 then evict ways 0 to 3 in turn, each while a header of the evicted key is timed against the release of the installing walk's table read. The evicted key's walk is made to fault, so a lookup that missed leaves with the fault and installs nothing, and one that hit on the new entry fails the content check. The offset is found first. The first offset at which the evicted key is walked is the one whose lookup is taken in the cycle after the install, because a lookup offered in the install's own cycle waits one cycle. Sets 0x60 and 0xce and 14 sets drawn from the seed are then tested in every way at that offset, and each evicted key must be walked. The phase fails when no offset makes the evicted key walk, so a change to either hash in the RTL cannot let it pass without aiming.
 
@@ -91,7 +91,7 @@ Mutant 29 drops a head from the queue of waiting heads when its replay misses ag
 
 Mutant 23 flips bit 2 of the next entry's index where the replay queue compares it with entry 0 (``pfu_port_replay.sv``, line 246). When an entry is picked for replay, the next entry of its function is marked so that its replay can follow at once. Under the mutant a pick whose next entry is entry 4 also marks entry 0, and a pick whose next entry is entry 0 marks nothing. A read in entry 0 that does not head its function then replays, parks again because only a head may leave, and replays again for as long as its head waits. Each of these replays takes P1 from the south port. Every header still leaves with its own content and in the order that the rules fix, so only the port's rate shows the change. An ``order`` phase on port 0 parks a cold read, then a posted write of function 16 whose walk is held. Once the cold read has left, a read of function 16 parks behind that write, and a posted write of function 17 with a held walk and two reads of it follow. The queue takes the lowest free entry and starts empty, so function 16's read holds entry 0 and function 17 holds entries 2 to 4. The walk of function 17 is then released and its three headers leave. The pick of entry 3 has entry 4 next, which is where the mutant aims. Function 16's read does not head its function and its write's slot holds no fill, so no entry is eligible and P1 must take the port in every cycle. The phase then offers 64 hits of function 18 back to back and requires that none waits at the south port and that each takes the hit latency measured before. The mutant stalled the hits for 15 cycles and gave latencies of up to 7 cycles. The phase fails unless the partition status shows an empty queue, then one parked entry with one busy slot, then five with two, before the hits. Which entry a header takes is not seen at the ports, so these counts confirm the layout only together with the lowest-free rule of the queue.
 
-The mutants below survive the partition's draw. The last run, ``signoff run signoff/pfu_port.toml -j 4 --only bench,coverage,mutants``, caught 27 of 30 and 20 of 20 and took 209 s on 4 cores (207 s of it mutants). The sign-off of run port-19 within the release's ``make signoff`` caught the same 27 of 30 and 20 of 20. Mutant 20 changes nothing that any run reaches, and mutants 2 and 24 change the ports only where the interface fixes nothing. Before the north port changed they were mutants 2, 19 and 23 of that draw.
+The mutants below survive the partition's draw. The last run, ``signoff run signoff/pfu_port.toml -j 4 --only bench,coverage,mutants``, caught 27 of 30 and 20 of 20 and took 209 s on 4 cores (207 s of it mutants). The sign-off of run port-19 within the release's ``make signoff`` caught the same 27 of 30 and 20 of 20. So did the sign-offs of run port-23 within release 1.0.1's, with survivors 2, 20 and 24. Mutant 20 changes nothing that any run reaches, and mutants 2 and 24 change the ports only where the interface fixes nothing. Before the north port changed they were mutants 2, 19 and 23 of that draw.
 
 ====== ================================================ ==========================================================
 mutant change                                           why no test at the ports can catch it

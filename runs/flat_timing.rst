@@ -592,14 +592,14 @@ net is over its limit. Before the views had pin limits (8ab405c), nothing judged
 The highest slew at a cell behind a partition input pin, at SS, on the flow's own extraction of both
 levels with run port-20 or port-21 (the same figures), the limit being 320 ps at every such cell:
 
-====================  ===========================  ===========================  ===========================
-instance              top-25, views without limits top-24, views with limits    top-26, views with limits
-====================  ===========================  ===========================  ===========================
-``u_port0``           342.6 (``cfg_wdata[23]``)    313.2 (``inv_pasid[4]``)     346.9 (``cfg_wdata[24]``)
-``u_port1``           115.6 (``miss_ready``)       203.2 (``cfg_addr[7]``)      194.7 (``miss_ready``)
-``u_port2``           255.3 (``fill_slot[1]``)     263.6 (``fill_entry[28]``)   261.1 (``fill_fault``)
-``u_port3``           221.7 (``scan_en``)          168.6 (``inv_pasid[13]``)    183.4 (``cfg_wdata[24]``)
-====================  ===========================  ===========================  ===========================
+====================  =============================  =============================  =============================
+instance              top-25, views without limits   top-24, views with limits      top-26, views with limits
+====================  =============================  =============================  =============================
+``u_port0``           342.6 (``cfg_wdata[23]``)      313.2 (``inv_pasid[4]``)       346.9 (``cfg_wdata[24]``)
+``u_port1``           115.6 (``miss_ready``)         203.2 (``cfg_addr[7]``)        194.7 (``miss_ready``)
+``u_port2``           255.3 (``fill_slot[1]``)       263.6 (``fill_entry[28]``)     261.1 (``fill_fault``)
+``u_port3``           221.7 (``scan_en``)            168.6 (``inv_pasid[13]``)      183.4 (``cfg_wdata[24]``)
+====================  =============================  =============================  =============================
 
 Run top-25 is release 1.0's top flow, and three of ``u_port0``'s ``cfg_wdata`` wires were over the
 limit (322.4 to 342.6 ps). On run top-24, 98201c3's routed repair upsized the drivers of
@@ -615,3 +615,39 @@ The check was seen to fail on bad inputs: ``make flat-timing-slew-case``, which 
 into ``u_port2``'s ``inv_valid``, failed naming the cells behind that pin (on run top-24's
 detailed-route database with run port-20), ``make flat-timing-log-case`` failed on its canned logs, and
 the real misses above failed the run.
+
+Runs port-23 and top-30: release 1.0.1
+---------------------------------------
+
+Since 107c409 every east-edge input of a partition in a channel gets a BUFx4f in the strip below its
+pin, as the outputs have a BUFx12f. Since a955e17 the views time those inputs at 150 ps of slew and limit
+them to 150 ps. ``make flat-timing`` ran within part 1 of release 1.0.1's ``make signoff`` (record
+"Release 1.0.1"), on sign-off's netlists and parasitics of runs port-23 and top-30::
+
+   slow: setup WNS 12.8 ps TNS 0.0 ps, hold WNS 18.7 ps TNS 0.0 ps
+   fast: setup WNS 201.9 ps TNS 0.0 ps, hold WNS 1.9 ps TNS 0.0 ps
+   FLAT TIMING PASSED: 72 port groups
+   FLAT SLEW PASSED: 2360 partition pins within max_transition and max_capacitance at 2 corners
+
+The lowest slack of a port group is +15.3 ps of setup at SS (``u_port3``'s scan outputs) and +10.0 ps
+of hold at FF (``u_port1``'s ``out_*`` inputs). ``u_port3``'s east-edge inputs read +43.0 ps of setup
+at SS, where run top-26 read -29.6 ps. The design's lowest hold, +1.9 ps at FF (1.876 ps), equals the
+partition's own sign-off figure.
+
+The highest slew at a cell behind a partition input pin at SS, against the limit of 320 ps at every
+such cell, before the fix (run top-26, the first candidate, on the flow's extraction) and after it (run
+top-30, on sign-off's extraction):
+
+====================  ===========================  ===========================
+instance              top-26                       top-30
+====================  ===========================  ===========================
+``u_port0``           346.9 (``cfg_wdata[24]``)    94.0 (``inv_function[4]``)
+``u_port1``           194.7 (``miss_ready``)       126.2 (``rst_n``)
+``u_port2``           261.1 (``fill_fault``)       133.2 (``scan_en``)
+``u_port3``           183.4 (``cfg_wdata[24]``)    96.8 (``cfg_wdata[20]``)
+====================  ===========================  ===========================
+
+On top-30 the highest slew at an east-edge input is 109 ps (``u_port1``'s ``miss_*/fill_*/inv_*/cfg_*``
+group). The highest slew anywhere is on ``rst_n`` and ``scan_en``, whose wires come from the south band,
+and on those the view sets no slew for the arcs. Part 2 of the release ran ``make flat-timing`` again on
+the same build, with the result that its record gives.

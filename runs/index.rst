@@ -549,6 +549,36 @@ the standard cells' (taps included), without the macros. The records give the to
      - 0 (global route)
      - 0 (router, detailed route)
      - not measured
+   * - ``release_1_0_1.rst``
+     - top-29
+     - de4ad51, run port-22's final views, 6 threads, working checkout
+     - GDS; sign-off failed only on two stale pending rows and the recorded wire length
+     - +8.8 at sign-off; flat +8.8
+     - 0
+     - +5.9 at sign-off; flat +1.9
+     - 0 (global route)
+     - 0 (router)
+     - 4,234 um2 (sign-off, the top's own cells)
+   * - ``release_1_0_1.rst``
+     - port-23
+     - de4ad51, ``make signoff`` in a clean clone; signed off again at 70998af on the same build
+     - GDS and views; SIGNOFF PASS (28 passed at de4ad51, lock not applicable; 29 passed at 70998af)
+     - +12.9 at sign-off
+     - 0
+     - +1.9 at sign-off
+     - 0 (global route)
+     - 0 (router and sign-off)
+     - 5,077 um2 (sign-off)
+   * - ``release_1_0_1.rst``
+     - top-30
+     - de4ad51, the same ``make signoff``, run port-23's views; signed off again at 70998af on the same build
+     - GDS; SIGNOFF FAIL at de4ad51 (two stale pending rows, wire length); SIGNOFF PASS (30 passed) at 70998af
+     - +12.8 at sign-off; flat +12.8
+     - 0
+     - +6.7 at sign-off; flat +1.9
+     - 0 (global route)
+     - 0 (router and sign-off)
+     - 4,234 um2 (sign-off, the top's own cells)
 
 Release 1.0
 -----------
@@ -557,8 +587,9 @@ The record `Release 1.0 <release_1_0.rst>`_ gives how the release's ``make signo
 (runs port-19 and top-23), the commits between the parts, the earlier sign-offs, the RTL's changes
 since its freeze and the times of ``make signoff`` and ``make ci``.
 
-The record `Release 1.0.1 candidate <release_1_0_1.rst>`_ gives the whole ``make signoff`` of 98201c3
-(runs port-21 and top-26), which did not sign off the top.
+The record `Release 1.0.1 <release_1_0_1.rst>`_ gives the release's ``make signoff`` in two parts (runs
+port-23 and top-30, at de4ad51 and at 70998af on the same build), the trial run top-29, and the first
+candidate's whole ``make signoff`` of 98201c3 (runs port-21 and top-26), which did not sign off the top.
 
 The record `Runs port-22, top-27 and top-28 <reset_port_views.rst>`_ gives the trials of the changes
 since then, on a new machine.
@@ -601,5 +632,5 @@ placed partition in hand, so a new copy of either shows another run.
      - top-9, global route
      - pfu_top clock tree and routing
    * - ``pfu_top_layout.png``
-     - top-23, final database
-     - the README; pfu_top closure runs (Run top-23)
+     - top-30, final database
+     - the README; Release 1.0.1

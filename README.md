@@ -2,60 +2,96 @@
 
 Jindabyne-PFU is the PASID redirect and filtering unit for the four PCIe Gen5 x16 root ports of a server processor, which carries two of these blocks. Each request header is looked up by its function number and PASID. It is then sent upstream with its PASID replaced by a domain, redirected to a peer root port, or sent to the error path. The design is built in ASAP7 at 1.0 GHz as two levels: the partition `pfu_port`, hardened once and placed four times, and the top `pfu_top`, which holds the shared second-level cache, the table walker, the invalidation path and the register port.
 
-![pfu_top, run top-23](runs/pfu_top_layout.png)
+![pfu_top, run top-30](runs/pfu_top_layout.png)
 
-The top of run top-23 as `make top-image` draws it: the four partitions as their abstracts with their signal pins, the six macros of the centre column (orange) and the top's own cells (blue) in the column and along the south band.
+The top of run top-30 as `make top-image` draws it. It shows the four partitions as their abstracts with their signal pins, the six macros of the centre column (orange) and the top's own cells (blue). The top's cells stand in the column and along the south band, where the buffers of the partitions' east-edge pins are.
 
-Release 1.0, commit faf2398 (design files of ebcc69e), is signed off: one `make signoff` in a clean clone built runs port-19 and top-23, on which `signoff run` ended `SIGNOFF PASS pfu_port: 29 passed` and `SIGNOFF PASS pfu_top: 30 passed` and every project check passed, as the run record [Release 1.0](runs/release_1_0.rst) gives. The table below is that release's.
+Release 1.0.1 is commit 0a2d538, and its design files are those of de4ad51. Both levels are signed off on runs port-23 and top-30: `signoff run` ended `SIGNOFF PASS pfu_port: 29 passed` and `SIGNOFF PASS pfu_top: 30 passed`, and every project check passed. The release ran in two parts, and the record [Release 1.0.1](runs/release_1_0_1.rst) gives both:
 
-The commits after it are not signed off, and release 1.0.1 is not cut. Its first candidate, 98201c3 (runs port-21 and top-26, record [Release 1.0.1 candidate](runs/release_1_0_1.rst)), failed the top's sign-off on slew at three of `u_port0`'s input pins and flat timing at `u_port3`'s east-edge inputs. The commits since then close the AXI4 read port as soon as `core_rst_n` is asserted (d5aabba, with a testbench phase of short reset pulses that fails on the earlier RTL), time `scan_en` in the partition's shift mode and in the top's flow, buffer every east-edge partition input in the strip below its pin, time those inputs in the partition's views at 150 ps of slew, keep the swap stage off endpoint registers, and add the interface manual's missing rules. The partition of these commits passed its sign-off on run port-22 (`SIGNOFF PASS pfu_port: 28 passed`, setup +12.9 ps, hold +1.9 ps), and the top ran as a trial on that partition's detailed-route views to its routed repair (run top-28, slew at every partition input at most 114 ps, against 346 ps on run top-26), without sign-off or flat timing (record [Runs port-22, top-27 and top-28](runs/reset_port_views.rst)). No whole `make signoff` ran on them. `signoff/pending` lists each miss.
+1. A whole `make signoff` in a clean clone of de4ad51 built both levels and passed the partition's sign-off. The top's sign-off failed on two stale pending rows and on the recorded wire length.
+2. After commits 1decc5d and 70998af corrected those two files, `make signoff` ran again in a clone of 70998af on the same build. It redid no stage.
+
+Commit 0a2d538 then corrected the hand-off's Liberty check, which `make signoff` does not run, and `make handoff` passed on that build.
+
+Release 1.0 (faf2398, record [Release 1.0](runs/release_1_0.rst)) is the release before it. The table below is release 1.0.1's.
 
 ## Targets and results
 
-Slack is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% derates, 10% on the typical-only SRAM views and 30 ps of setup uncertainty, so every timing figure is an estimate. Sign-off's figures come from `signoff run` within the release's `make signoff`, on the named run's GDS. `runs/signoff.csv` holds the figures that the record item compares: the partition's from run port-22 (release 1.0's run port-19 matched run port-17's, which they replace since the shift mode now times `scan_en`), and the top's from run top-21 but for its cell area and wire length, which come from run top-23's first GDS (the threshold swap changed neither). Every run is listed in [Runs](runs/index.rst). The commit is the one whose files built the run or ran the check: the partition's stages of run port-19 ran at 3f78d96, whose partition files are those of ebcc69e, and the top's last stages, both sign-offs and the checks at ebcc69e.
+Slack is at SS (0.63 V, 100 C) for setup and at FF for hold. It is taken with 5% derates, 10% on the typical-only SRAM views and 30 ps of setup uncertainty, so every timing figure is an estimate.
 
-| target | specification | result | run | commit |
-|---|---|---|---|---|
-| headers per 1,000 cycles, four ports | at least 3,990 (one a cycle a port) | 4,000 | bench `test=workload`, sign-off on port-19 and top-23 | ebcc69e |
-| hit latency, south to north | at most 8 cycles | 6 cycles | bench `test=workload`, sign-off on port-19 and top-23 | ebcc69e |
-| SRAM macros | 42 at four ways, 34 at `CONTEXT_WAYS` = 2 | 34 (7 in each partition, 6 in the top) | final netlists of port-19 and top-23 | ebcc69e |
-| partition cells | about 24,000 | 31,052 cells after synthesis (28,380 without buffers and ties), 34,217 placed | sign-off on port-19, `make slvt` | ebcc69e |
-| top's own cells | about 15,000 | 26,602 cells after synthesis (23,964 without buffers and ties), 30,950 placed | sign-off and `make slvt` on top-23 | ebcc69e |
-| cells over the chip (top and four partitions) | about 111,000 placed | 167,818 placed | `make slvt` on port-19 and top-23 | ebcc69e |
-| SLVT share | at most 25% | 0% (LVT and RVT only) | `make slvt` on port-19 and top-23 | ebcc69e |
-| partition utilization | 52% | 51.66% | sign-off on port-19 | ebcc69e |
-| partition outline | at most 14,700 um2 | 76.788 x 191.43 um, 14,699.5 um2 | sign-off on port-19 | ebcc69e |
-| top outline | at most 90,000 um2 | 412.032 x 217.92 um, 89,790 um2 | sign-off on top-23 | ebcc69e |
-| partition setup slack at SS | at least 0 | +9.1 ps | sign-off on port-19 | ebcc69e |
-| partition hold slack at FF | at least 0 | +2.9 ps (-1.2 ps before the threshold swaps) | sign-off on port-19 | ebcc69e |
-| top setup slack at SS | at least 0 | +8.2 ps (-1.9 ps before the threshold swap) | sign-off on top-23 | ebcc69e |
-| top hold slack at FF | at least 0 | +3.4 ps | sign-off on top-23 | ebcc69e |
-| data slew, top | at most Liberty's 320 ps | 293.0 ps | sign-off on top-23 | ebcc69e |
-| flat slack at the partition ports, SS | at least 0 at every instance | setup +3.0 ps (scan outputs of `u_port3`), hold +50.4 ps; every group met | `make flat-timing` on port-19 and top-23 | ebcc69e |
-| flat slack at the partition ports, FF | at least 0 at every instance | setup +196.2 ps, hold +3.2 ps (`out_*` inputs of `u_port3`); every group met | `make flat-timing` on port-19 and top-23 | ebcc69e |
-| flat slack over the whole design |  | setup +3.0 ps at SS, hold +3.2 ps at FF | `make flat-timing` on port-19 and top-23 | ebcc69e |
-| clock offset between the levels |  | the top's facing registers 10.7 (`u_port0`, SS) to 29.6 ps (`u_port3`, SS) early | `make top-clock-report TOP_CLOCK_STAGE=final` on top-23 | ebcc69e |
-| static IR drop, partition | at most 1.0% | 0.70% (VDD), 0.80% (VSS) | sign-off on port-19 | ebcc69e |
-| static IR drop, top | at most 2.0% | 1.44% (VDD), 1.63% (VSS) | sign-off on top-23 | ebcc69e |
-| static IR drop, both levels added | at most 3% | 2.14% (VDD), 2.43% (VSS) | `make ir-split` on port-19 and top-23 | ebcc69e |
-| DRC, LVS and routing, partition | clean | pass (LVS traces metal, as ASAP7 has no deck) | sign-off on port-19 | ebcc69e |
-| DRC, LVS and routing, top | clean | pass | sign-off on top-23 | ebcc69e |
-| mutants caught, all modules (top's draw) | 26 of 30 | 29 | sign-off on top-23, and in CI | ebcc69e |
-| mutants caught, control logic (top's draw) | 14 of 20 | 17 | sign-off on top-23, and in CI | ebcc69e |
-| mutants caught, all modules (partition's draw) | 26 of 30 | 27 | sign-off on port-19 | ebcc69e |
-| mutants caught, control logic (partition's draw) | 14 of 20 | 20 | sign-off on port-19 | ebcc69e |
-| line and branch coverage, partition | 90% each | 100% and 100% | sign-off on port-19 | ebcc69e |
-| line and branch coverage, top | 90% each | 99.83% and 99.80% | sign-off on top-23 | ebcc69e |
-| scan shift, partition | every bit of every chain right | 8 chains, 6,363 flops, passes | `make scan-sim-port` on port-19 | ebcc69e |
-| scan shift, top | every bit of every chain right | 36 chains, 29,468 flops with the partitions', passes | `make scan-sim-top` on top-23 with port-19 | ebcc69e |
-| scan inputs reach only SI pins | proof of the functional-mode exception | passes at both levels (8 and 36 ports) | `make scan-reach` on port-19 and top-23 | ebcc69e |
-| four-state simulation | no unknown control output after reset | passes (RTL and netlist forms) | `make xcheck` within `make signoff` | ebcc69e |
+Sign-off's figures come from `signoff run` within part 2 of release 1.0.1's `make signoff`, on the GDS of runs port-23 and top-30. The project's checks ran in both parts on that build. `runs/signoff.csv` holds the figures that the record item compares:
+
+- the partition's figures are run port-22's, which run port-23 repeated;
+- the top's cell counts, areas, wire length, slack, endpoints and exceptions are run top-30's;
+- the top's power is run top-21's (263.7 mW; top-30 reads 263.4), and its bench figures, the same on every run since, are earlier runs'.
+
+Every run is listed in [Runs](runs/index.rst). The design files of every row are those of de4ad51.
+
+| target | specification | result | run |
+|---|---|---|---|
+| headers per 1,000 cycles, four ports | at least 3,990 (one a cycle a port) | 4,000 | bench `test=workload`, sign-off on port-23 and top-30 |
+| hit latency, south to north | at most 8 cycles | 6 cycles | bench `test=workload`, sign-off on port-23 and top-30 |
+| SRAM macros | 42 at four ways, 34 at `CONTEXT_WAYS` = 2 | 34 (7 in each partition, 6 in the top) | final netlists of port-23 and top-30 |
+| partition cells | about 24,000 | 31,052 after synthesis (sign-off's `synth_cells`), 34,181 placed (without spacers, taps and macros) | sign-off and `make slvt` on port-23 |
+| top's own cells | about 15,000 | 26,671 after synthesis, 31,650 placed | sign-off and `make slvt` on top-30 |
+| cells over the chip (top and four partitions) | about 111,000 placed | 168,374 placed | `make slvt` on port-23 and top-30 |
+| SLVT share | at most 25% | 0% (LVT and RVT only) | `make slvt` on port-23 and top-30 |
+| partition utilization | 52% | 51.64% | sign-off on port-23 |
+| partition outline | at most 14,700 um2 | 76.788 x 191.43 um, 14,699.5 um2 | sign-off on port-23 |
+| top outline | at most 90,000 um2 | 412.032 x 217.92 um, 89,790 um2 | sign-off on top-30 |
+| partition setup slack at SS | at least 0 | +12.9 ps | sign-off on port-23 |
+| partition hold slack at FF | at least 0 | +1.9 ps (no threshold swap) | sign-off on port-23 |
+| top setup slack at SS | at least 0 | +12.8 ps (-20.8 ps in the flow before the threshold swaps) | sign-off on top-30 |
+| top hold slack at FF | at least 0 | +6.7 ps | sign-off on top-30 |
+| data slew, top | at most Liberty's 320 ps; at most the views' 150 ps at the partitions' east-edge inputs | 267.5 ps (FF); 108.4 ps at `u_port1/inv_function[3]` (SS) | sign-off on top-30 |
+| flat slack at the partition ports, SS | at least 0 at every instance | setup +15.3 ps (scan outputs of `u_port3`), hold +59.4 ps; every group met | `make flat-timing` on port-23 and top-30 |
+| flat slack at the partition ports, FF | at least 0 at every instance | setup +206.8 ps, hold +10.0 ps (`out_*` inputs of `u_port1`); every group met | `make flat-timing` on port-23 and top-30 |
+| flat slack over the whole design |  | setup +12.8 ps at SS, hold +1.9 ps at FF (the figure of the partition's own sign-off) | `make flat-timing` on port-23 and top-30 |
+| slew at the partition pins, flat | within each cell's max_transition and max_capacitance | 2,360 pins within; at most 133.2 ps behind an input (`u_port2/scan_en`, SS) | `make flat-timing` on port-23 and top-30 |
+| clock offset between the levels |  | the top's facing registers 13.1 (`u_port0`, SS) to 22.6 ps (`u_port1`, FF) early | `make top-clock-report TOP_CLOCK_STAGE=final` on top-30 |
+| static IR drop, partition | at most 1.0% | 0.79% (VDD), 0.80% (VSS) | sign-off on port-23 |
+| static IR drop, top | at most 2.0% | 1.34% (VDD), 1.25% (VSS) | sign-off on top-30 |
+| static IR drop, both levels added | at most 3% | 2.13% (VDD), 2.06% (VSS) | `make ir-split` on port-23 and top-30 |
+| DRC, LVS and routing, partition | clean | pass (LVS traces metal, as ASAP7 has no deck) | sign-off on port-23 |
+| DRC, LVS and routing, top | clean | pass | sign-off on top-30 |
+| mutants caught, all modules (top's draw) | 26 of 30 | 29 | sign-off on top-30, and in CI |
+| mutants caught, control logic (top's draw) | 14 of 20 | 17 | sign-off on top-30, and in CI |
+| mutants caught, all modules (partition's draw) | 26 of 30 | 27 | sign-off on port-23 |
+| mutants caught, control logic (partition's draw) | 14 of 20 | 20 | sign-off on port-23 |
+| line and branch coverage, partition | 90% each | 100% and 100% | sign-off on port-23 |
+| line and branch coverage, top | 90% each | 99.83% and 99.80% | sign-off on top-30 |
+| scan shift, partition | every bit of every chain right | 8 chains, 6,363 flops, passes | `make scan-sim-port` on port-23 |
+| scan shift, top | every bit of every chain right | 36 chains, 4,016 flops of the top's and 25,452 of the partitions', passes | `make scan-sim-top` on top-30 with port-23 |
+| scan inputs reach only SI pins | proof of the functional-mode exception | passes at both levels (8 and 36 ports) | `make scan-reach` on port-23 and top-30 |
+| four-state simulation | no unknown control output after reset | passes (RTL and netlist forms) | `make xcheck` within `make signoff` |
 
 ## Status
 
-Closed: the specification, interface manual, integration notes and design review; both Murphi models (`make model`) and the Python reference model; the RTL of both levels at full size with `CONTEXT_WAYS` = 2, frozen at e9b1f63 with the three later changes that the run record "Release 1.0" lists; the self-checking top-level bench with twelve runs, coverage and mutants in CI; the four-state simulation (`make xcheck`, in CI); the constraints by mode for both levels, with the partition's budgets set once more from the first flat run and reviewed; both flows to GDS and views; the scan shift simulation and the scan-input proof on the final netlists; the release's `make signoff` with SIGNOFF PASS at both levels and every project check passing; flat timing with no violation at any instance's ports; `make handoff`, which writes the views for chip integration (27 files on runs port-19 and top-23, Liberty check within 1.2 ps).
+Closed:
 
-Open: release 1.0.1 needs one whole `make signoff` in a clean clone of the commits above (about four hours), which has not run. The top's sign-off does not time `scan_en`, because chain 35 shifts on `mgmt_clk` and those paths fall under the 1 ns bound of the register port's crossings; the top's flow times it (`signoff/pending`). The partition's views carry no derate, which `write_timing_model` leaves out, so the top's flow asks 25 ps more setup at each partition clock pin; inputs other than the east edge are timed at no slew. A root port's `rp{i}_in_ready` can take headers for up to three cycles after `core_rst_n` falls, before the partitions' reset acts, and those headers are dropped; no test covers it. The interface manual gives the configuration channel's `cfg_ack` two to eight cycles after `cfg_req`, and the partition always answers in two. The flow does not always repeat between machines, and the lowest margins of release 1.0 are small (+2.9 ps of partition hold, +3.0 ps of flat setup and +3.2 ps of flat hold); the integration notes give the spread seen between builds (section "Margins and repeatability"). The register port's reset rule fails with the core clock below the management clock's rate, outside the specified clocks (`make bench-slow-core`, verification manual). A throughput count with fills inside the measured window was not run. The mutants that survive are listed in the verification manual.
+- the specification, interface manual, integration notes and design review;
+- both Murphi models (`make model`) and the Python reference model;
+- the RTL of both levels at full size with `CONTEXT_WAYS` = 2;
+- the self-checking top-level bench, with coverage and mutants in CI, and the four-state simulation (`make xcheck`, in CI);
+- the constraints by mode for both levels;
+- both flows to GDS and views;
+- the scan shift simulation and the scan-input proof on the final netlists;
+- release 1.0.1, signed off at both levels, with every project check passing;
+- flat timing and slew with no violation at any instance's ports;
+- `make handoff`, which writes the views for chip integration.
+
+Open (`signoff/pending` lists what sign-off sees):
+
+- **The release ran in two parts.** The release procedure asks for one whole `make signoff` from an empty build folder. Part 2 reused part 1's build, since a new whole run takes about four hours.
+- **`scan_en` is not timed in the top's sign-off.** The top's sign-off holds it in both modes: chain 35 shifts on `mgmt_clk`, and those paths fall under the 1 ns bound of the register port's crossings. The top's flow times it.
+- **The partition's views carry no derate.** `write_timing_model` leaves it out, so the top's flow asks 25 ps more setup at each partition clock pin.
+- **Only the east-edge inputs are timed at slew in the views.** The other inputs are timed at none.
+- **Headers can be dropped after a core reset.** A root port's `rp{i}_in_ready` can take headers for up to three cycles after `core_rst_n` falls, before the partitions' reset acts, and those headers are dropped. No test covers it.
+- **`cfg_ack` is faster than the interface manual says.** The manual gives it two to eight cycles after `cfg_req`, and the partition always answers in two.
+- **The lowest margins are small.** They are +1.9 ps of partition hold and +1.9 ps of flat hold. On run top-30, routing every wire again after the routed repair cost 31.5 ps of setup, which the threshold swaps won back. The flow does not always repeat between machines. The integration notes give the spread seen between builds (section "Margins and repeatability").
+- **The register port's reset rule fails with the core clock below the management clock's rate.** That is outside the specified clocks (`make bench-slow-core`, verification manual).
+- **The throughput count with fills inside the measured window was not run.**
+- **Some mutants survive.** The verification manual lists them.
 
 ## Tools
 
