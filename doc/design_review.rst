@@ -44,7 +44,7 @@ First review
      - Walk 2 has read ID 2 outstanding when the core reset alone is asserted. After the reset a new walk reads with ID 2, the old beat arrives first and is taken as the new walk's directory entry, and a wrong policy is installed in both caches.
      - high
      - The AXI4 interface has the one reset ``core_rst_n`` at both ends, so the memory side drops reads outstanding at a core reset. The walker drops an R beat whose ID has no walk. The testbench's memory model resets with ``core_rst_n``.
-     - ``test=resets`` phase "R6, core reset alone in mid-traffic with walks outstanding", with an access in the first cycle after the reset whose fill must be right, phase "read data with no walk waiting is taken and dropped", and phase "R6, core reset pulses shorter than the reset tree just after a directory read returns or with a read address waiting on arready, then new walks on every read ID". Every run checks that ``axi_arvalid`` and ``axi_rready`` are low from the fall of ``core_rst_n`` until the walker has left reset.
+     - ``test=resets`` phase "R6, core reset alone in mid-traffic with walks outstanding", with an access in the first cycle after the reset whose fill must be right, phase "read data with no walk waiting is taken and dropped", and phase "R6, core reset pulses shorter than the reset tree just after a directory read returns or with a read address waiting on arready, then new walks on every read ID". Phases "R6, core reset pulses at four phases of core_clk and six widths while every root port streams hits" and "R6, core reset pulses at four phases of core_clk and widths of 0.2 to 12 cycles as a global invalidation completes" meet a reset with traffic on every root port and with an invalidation about to complete. Every run checks that ``axi_arvalid``, ``axi_rready`` and every transfer on the root ports and the invalidation port are absent from the fall of ``core_rst_n`` until the core domain has left reset.
    * - R7
      - An outline of 66 x 165 um gives 10,890 um2. The macros take 2,316 um2 and 5,200 scan flops 1,900 um2, which leaves 0.077 um2 a cell for the other 18,800 cells before hold buffers and the growth from scan netlist to routing, so utilization lands at 55 to 59%.
      - high

@@ -266,7 +266,7 @@ A write to 0x0008 clears the count when bit 31 of the write data is set and is o
 Resets
 ------
 
-``core_rst_n`` and ``mgmt_rst_n`` are asserted asynchronously and released through synchronisers in their own clock. The synchronised core reset reaches every partition's ``rst_n`` through a pipelined tree, so every part of the core domain leaves reset in the same cycle. While its logic is in reset no port accepts a transfer: ``rp{i}_in_ready``, ``inv_ready`` and ``reg_ack`` are low, and so is ``rp{i}_out_valid``. ``axi_arvalid`` and ``axi_rready`` are low from the assertion of ``core_rst_n`` until the walker has left reset. The walker leaves reset at the fifth rising edge of ``core_clk`` after ``core_rst_n`` rises (two synchroniser flops and three tree stages), and ``axi_rready`` rises at the sixth.
+``core_rst_n`` and ``mgmt_rst_n`` are asserted asynchronously and released through synchronisers in their own clock. The synchronised core reset reaches every partition's ``rst_n`` through a pipelined tree, so every part of the core domain leaves reset in the same cycle. While its logic is in reset no port accepts a transfer: ``reg_ack`` is low, and so is ``rp{i}_out_valid``. ``rp{i}_in_ready``, ``inv_ready``, ``axi_arvalid`` and ``axi_rready`` are low from the assertion of ``core_rst_n`` until the core domain has left reset, whatever the pulse width, so a header or invalidation offered in that time stays offered and is taken after the reset. The walker leaves reset at the fifth rising edge of ``core_clk`` after ``core_rst_n`` rises (two synchroniser flops and three tree stages), and ``axi_rready`` rises at the sixth.
 
 Core reset alone
   Every header, miss, fill, walk and invalidation in the core domain is dropped, both caches are emptied and the peer windows return to their reset values. The directory-pointer table keeps its contents. A register access that the core side had not finished is performed again from the captured request once the core side leaves reset, because the request is still raised, and is then acknowledged once. An invalidation offered during the reset is taken after it.

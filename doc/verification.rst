@@ -6,7 +6,7 @@ The design is verified at the top level by one self-checking testbench, ``tb/pfu
 Checks
 ------
 
-Every outbound header is compared bit for bit with the result that the interface manual gives for it. A 32-bit serial number in header bits 131:100 ties each outbound header to its inbound one, so a lost, duplicated or altered header fails at once. The bench also checks the ordering rules, the completion rule of invalidations (after completion only the current table entry is accepted for every covered key), the AXI4 fields and read counts where the rules fix them, every register read, and that no port accepts a transfer during either reset. Every run has a watchdog.
+Every outbound header is compared bit for bit with the result that the interface manual gives for it. A 32-bit serial number in header bits 131:100 ties each outbound header to its inbound one, so a lost, duplicated or altered header fails at once. The bench also checks the ordering rules, the completion rule of invalidations (after completion only the current table entry is accepted for every covered key), the AXI4 fields and read counts where the rules fix them, every register read, and that no port accepts a transfer during either reset. The root ports and the invalidation port are checked at every rising edge of ``core_clk`` from the fall of ``core_rst_n`` to the fifth edge after its rise, when the core domain leaves reset, and only the headers taken before the fall may be lost. Every run has a watchdog.
 
 The second-level cache's compare stage reads its set's four valid bits from a register that the issue stage loads with the value that the set's valid flops take at the same edge. An RTL assertion checks, in every cycle after reset in which the compare stage holds an operation, that the register equals the flops of the compare stage's set, and every run of the bench evaluates it. With the drop of a replaced or cleared way left out of the register's load, ``signoff run signoff/pfu_top.toml --only bench`` failed on this assertion in the ``fills`` run, so the bench reaches the case. A first form without the condition on an operation failed the four-state simulation's netlist run (``make xcheck``), where the compare stage's set, which has no reset, is unknown after reset.
 
@@ -38,7 +38,9 @@ faults       every walk fault and AXI error response, functions above 31, reserv
 registers    every core register, the directory-pointer table, unmapped addresses, the
              partition registers and the windows through the top
 resets       R6, stray read data, each single-domain reset during a register access (S5),
-             a management reset during a pointer read that 32 walks hold up
+             a management reset during a pointer read that 32 walks hold up, core reset
+             pulses of 0.2 to 12 cycles at four phases of ``core_clk`` while every root port
+             streams headers and while a global invalidation completes
 random       mixed traffic with invalidations, memory changes, faults and mid-run resets of
              each domain, with seeds 1 to 4
 ============ ===============================================================================
@@ -162,4 +164,5 @@ Weaknesses
 - The second-level victim phase covers 16 of the 256 sets.
 - The R3 limit on walks is loose: it accepts up to 30 where the design makes 17.
 - Throughput with fills inside the measured window is not measured, and fills now go at most one every three cycles a partition.
+- The reset window of the root ports and the invalidation port is the bench's fixed count of five edges after the rise of ``core_rst_n``, not a signal of the RTL. It is sampled at rising edges only and is not checked before the first reset. The reset pulses meet the root ports with hits only, so no miss is parked in the replay queue at the fall, and the invalidations that meet them are global ones on an idle port.
 - The bench is built with about 120 ``unroll_disable`` pragmas, without which Verilator's C++ does not compile in reasonable time.

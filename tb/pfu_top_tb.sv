@@ -229,6 +229,13 @@ module pfu_top_tb;
   } record_t;
   record_t pending [int unsigned];
 
+  // a header taken before core_rst_n fell may still leave at the first four edges after it, until the
+  // tree's reset reaches the partitions' flops
+  localparam int TREE_RESET_EDGES = 4;
+  longint        core_reset_fall_cycle = 0;
+  int unsigned   edges_since_fall = TREE_RESET_EDGES;
+  bit            drop_pending = 0;
+
   // order and progress
   int unsigned posted_order [4][32][$];
   bit          strict_order [4][32] = '{default: '{default: 0}};
@@ -378,17 +385,43 @@ module pfu_top_tb;
     end
   endfunction
 
-  // a core reset drops every header and empties both caches
-  function automatic void core_reset_done();
-    pending.delete();
-    group_pending.delete();
+  // a core reset drops only the headers taken before core_rst_n fell, because the root ports take
+  // nothing from the fall until the core domain has left reset
+  function automatic void core_reset_drop();
+    int unsigned dropped [$];
+    int unsigned kept [$];
+    /* verilator unroll_disable */
+    foreach (pending[serial]) begin
+      if (pending[serial].accept_cycle < core_reset_fall_cycle) begin
+        dropped.push_back(serial);
+      end
+    end
+    /* verilator unroll_disable */
+    foreach (dropped[k]) begin
+      group_pending[pending[dropped[k]].group]--;
+      pending.delete(dropped[k]);
+    end
     /* verilator unroll_disable */
     for (int port = 0; port < 4; port++) begin
       /* verilator unroll_disable */
       for (int function_number = 0; function_number < 32; function_number++) begin
-        posted_order[port][function_number].delete();
+        kept.delete();
+        /* verilator unroll_disable */
+        foreach (posted_order[port][function_number][k]) begin
+          if (pending.exists(posted_order[port][function_number][k])) begin
+            kept.push_back(posted_order[port][function_number][k]);
+          end
+        end
+        posted_order[port][function_number] = kept;
         last_departed[port][function_number] = 0;
       end
+    end
+  endfunction
+
+  // both caches empty and the windows at their reset values
+  function automatic void core_reset_done();
+    /* verilator unroll_disable */
+    for (int port = 0; port < 4; port++) begin
       /* verilator unroll_disable */
       for (int window = 0; window < 8; window++) begin
         window_base[port][window] = '1;
@@ -637,6 +670,8 @@ module pfu_top_tb;
   logic [63:0]  inv_request_word;
   int unsigned  inv_started = 0;
   int unsigned  inv_completed = 0;
+  longint       inv_offer_cycle = 0;
+  longint       inv_done_cycle = 0;
 
   function automatic logic [175:0] make_header(logic [1:0] kind, logic [7:0] function_number, bit pasid_valid,
                                                logic [19:0] pasid, bit privileged, bit execute, logic [63:0] address);
@@ -695,6 +730,12 @@ module pfu_top_tb;
     end else begin
       core_reset_cycles = 0;
     end
+    if (edges_since_fall < TREE_RESET_EDGES) begin
+      edges_since_fall++;
+    end else if (drop_pending) begin
+      drop_pending = 0;
+      core_reset_drop();
+    end
 
     if (report_pending) begin
       fail({report_text, pending_list()});
@@ -737,12 +778,14 @@ module pfu_top_tb;
       end
       invalidation_done(inv_data);
       inv_completed++;
+      inv_done_cycle = cycle;
       inv_valid <= 1'b0;
       inv_data <= {$urandom, $urandom};
     end else if (!inv_valid && inv_request) begin
       inv_valid <= 1'b1;
       inv_data <= inv_request_word;
       inv_request = 0;
+      inv_offer_cycle = cycle;
     end
 
     // nothing is accepted or offered while the core domain is in reset
@@ -760,29 +803,65 @@ module pfu_top_tb;
 
   // the memory side shares core_rst_n, so the read port stays closed from the fall of core_rst_n until
   // the walker's reset has acted, at the fifth edge after the rise (two synchroniser flops and three tree
-  // stages); the fall is caught between edges, so that a pulse shorter than a cycle counts too
+  // stages); the fall is caught between edges, so that a pulse shorter than a cycle counts too. The whole
+  // core domain leaves reset at that edge, and the root ports and the invalidation port are closed over
+  // the same span
   localparam int WALKER_RESET_EDGES = 5;
   int unsigned   edges_since_release = WALKER_RESET_EDGES;
+  int unsigned   offers_at_fall = 0;
 
   always @(negedge core_rst_n) begin
     edges_since_release = 0;
+    core_reset_fall_cycle = cycle;
+    edges_since_fall = 0;
+    drop_pending = 1;
+    offers_at_fall = 0;
+    /* verilator unroll_disable */
+    for (int port = 0; port < 4; port++) begin
+      if (in_valid[port]) begin
+        offers_at_fall++;
+      end
+    end
   end
+
+  function automatic string reset_edge();
+    return core_rst_n ? $sformatf("%0d after core_rst_n rose", edges_since_release + 1) : "with core_rst_n low";
+  endfunction
 
   always @(posedge core_clk) begin
     if (core_started && edges_since_release < WALKER_RESET_EDGES && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0)) begin
       fail($sformatf("axi_arvalid %b axi_rready %b at a core_clk edge %s, before the walker has left reset",
-                     axi_arvalid, axi_rready,
-                     core_rst_n ? $sformatf("%0d after core_rst_n rose", edges_since_release + 1) : "with core_rst_n low"));
+                     axi_arvalid, axi_rready, reset_edge()));
+    end
+
+    // no transfer on the root ports or the invalidation port
+    if (core_started && edges_since_release < WALKER_RESET_EDGES) begin
+      /* verilator unroll_disable */
+      for (int port = 0; port < 4; port++) begin
+        if (in_valid[port] === 1'b1 && in_ready[port] !== 1'b0) begin
+          fail($sformatf("root port %0d took serial %0d at a core_clk edge %s, before the core domain has left reset",
+                         port, in_hdr[port][131:100], reset_edge()));
+        end
+      end
+      if (inv_valid === 1'b1 && inv_ready !== 1'b0) begin
+        fail($sformatf("invalidation %h taken at a core_clk edge %s, before the core domain has left reset", inv_data,
+                       reset_edge()));
+      end
     end
     if (!core_rst_n) begin
       edges_since_release = 0;
     end else if (edges_since_release < WALKER_RESET_EDGES) begin
       edges_since_release++;
+
+      // the expected results restart once the core domain has left reset, not at the rise, because
+      // after a pulse shorter than the tree the partitions still send headers for a few edges after it
+      if (edges_since_release == WALKER_RESET_EDGES) begin
+        core_reset_done();
+      end
     end
   end
 
   always @(posedge core_rst_n) begin
-    core_reset_done();
     core_started = 1;
   end
 
@@ -3168,9 +3247,10 @@ module pfu_top_tb;
     end
   endtask
 
-  // a core_rst_n pulse of a length in core cycles, asserted and released between edges
-  task automatic core_reset_pulse(real cycles);
-    #(0.6 * core_half_ns);
+  // a core_rst_n pulse of a length in core cycles, asserted and released between edges; the offset is
+  // the fraction of a cycle from the caller's edge to the fall
+  task automatic core_reset_pulse(real cycles, real offset = 0.3);
+    #(2.0 * offset * core_half_ns);
     core_rst_n = 1'b0;
     #(2.0 * cycles * core_half_ns);
     core_rst_n = 1'b1;
@@ -3206,6 +3286,11 @@ module pfu_top_tb;
     logic [2:0]  id;
     real         widths [3] = '{0.4, 1.3, 2.6};
     int unsigned reads_before;
+    real         offsets [4] = '{0.05, 0.3, 0.58, 0.85};
+    real         pulses [6] = '{0.2, 0.6, 1.4, 2.7, 4.4, 12.0};
+    int          completion_edges [6] = '{0, 1, 2, 3, 4, 7};
+    longint      latency;
+    longint      fall_edge;
     watchdog_cycles = 150000;
     all_ready(70);
     u_memory.latency_min = 20;
@@ -3505,7 +3590,7 @@ module pfu_top_tb;
         u_memory.ready_from_reset = 1;
       end
 
-      // the root ports still take headers until the tree's reset acts, and those are dropped
+      // the root ports take nothing until the core domain has left reset, so the new keys go in after that
       wait_cycles(WALKER_RESET_EDGES + 1);
       reads_before = u_memory.directory_reads;
       /* verilator unroll_disable */
@@ -3534,6 +3619,57 @@ module pfu_top_tb;
     end
     u_memory.ready_from_reset = 0;
     u_memory.queue_by_id = 0;
+
+    phase("resets: R6, core reset pulses at four phases of core_clk and six widths while every root port streams hits");
+    all_ready(100);
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 24; trial++) begin
+      warm(warm_keys, 150);
+      /* verilator unroll_disable */
+      for (int n = 0; n < 48; n++) begin
+        /* verilator unroll_disable */
+        for (int port = 0; port < 4; port++) begin
+          send_traffic(warm_keys[port * 4 + $urandom_range(3)], 151);
+        end
+      end
+      wait_cycles($urandom_range(20, 8));
+      core_reset_pulse(pulses[trial % 6], offsets[trial / 6]);
+      if (offers_at_fall != 4) begin
+        fail($sformatf("R6: only %0d root ports offered a header as core_rst_n fell", offers_at_fall));
+      end
+
+      // the header each port offered at the fall waits through the reset and must leave
+      wait_drained(3000, "R6, headers offered through a core reset");
+    end
+
+    // each trial times the completion from a quiet global invalidation just before it, in edges after the
+    // fall; until the tree's reset acts, the unit can still finish at any of the first four
+    phase("resets: R6, core reset pulses at four phases of core_clk and widths of 0.2 to 12 cycles as a global invalidation completes");
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 24; trial++) begin
+      // the first invalidation after a reset takes a few cycles longer, so the calibration waits
+      wait_cycles(40);
+      invalidate(INV_GLOBAL, trial % 4, trial, 20'd0, 2000, "R6, global invalidation before a core reset");
+      latency = inv_done_cycle - inv_offer_cycle;
+      invalidate_start(INV_GLOBAL, trial % 4, trial, 20'd0);
+      while (!inv_valid) begin
+        @(posedge core_clk);
+      end
+      fall_edge = inv_offer_cycle + latency - longint'(completion_edges[trial % 6]);
+      if (fall_edge < cycle) begin
+        fail($sformatf("R6: a global invalidation takes only %0d cycles, too few to place a core reset ahead of it", latency));
+      end
+      while (cycle < fall_edge) begin
+        @(posedge core_clk);
+      end
+      core_reset_pulse(pulses[(trial + trial / 6) % 6], offsets[trial / 6]);
+      invalidate_wait(3000, "R6, global invalidation offered through a core reset");
+      if (completion_edges[trial % 6] == 0 && inv_done_cycle != fall_edge) begin
+        fail($sformatf("R6: the global invalidation completed at cycle %0d, its calibration gave %0d", inv_done_cycle,
+                       fall_edge));
+      end
+    end
+    warm(warm_keys, 152);
   endtask
 
   // outside the specified clocks: after the resets run, the core clock at an eighth of its rate, half

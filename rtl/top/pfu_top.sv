@@ -191,16 +191,19 @@ module pfu_top (
   );
 
   // root ports
-  assign in_valid = {rp3_in_valid, rp2_in_valid, rp1_in_valid, rp0_in_valid};
+  // a root port takes no header from the assertion of core_rst_n until the core domain has left
+  // reset: the partitions' logic is reset three stages after the synchroniser, so a header taken
+  // before then would be lost; the partition sees only what its root port sees taken
+  assign in_valid = {rp3_in_valid, rp2_in_valid, rp1_in_valid, rp0_in_valid} & {4{core_port_open}};
   assign in_hdr[0] = rp0_in_hdr;
   assign in_hdr[1] = rp1_in_hdr;
   assign in_hdr[2] = rp2_in_hdr;
   assign in_hdr[3] = rp3_in_hdr;
   assign out_ready = {rp3_out_ready, rp2_out_ready, rp1_out_ready, rp0_out_ready};
-  assign rp0_in_ready = in_ready[0];
-  assign rp1_in_ready = in_ready[1];
-  assign rp2_in_ready = in_ready[2];
-  assign rp3_in_ready = in_ready[3];
+  assign rp0_in_ready = in_ready[0] && core_port_open;
+  assign rp1_in_ready = in_ready[1] && core_port_open;
+  assign rp2_in_ready = in_ready[2] && core_port_open;
+  assign rp3_in_ready = in_ready[3] && core_port_open;
   assign rp0_out_valid = out_valid[0];
   assign rp1_out_valid = out_valid[1];
   assign rp2_out_valid = out_valid[2];
@@ -493,12 +496,19 @@ module pfu_top (
     );
   end
 
-  // invalidations
+  // invalidations; the port takes none from the assertion of core_rst_n until the core domain has
+  // left reset. The unit sees inv_valid ungated, as its handshake assertion wants, and an
+  // invalidation that it finishes while the transfer is withheld stays offered and is done again
+  // after the reset, which has emptied both caches
+  logic unit_inv_ready;
+
+  assign inv_ready = unit_inv_ready && core_port_open;
+
   pfu_inv_unit u_inv_unit (
     .clk         (core_clk),
     .rst_n       (rst_n),
     .inv_valid   (inv_valid),
-    .inv_ready   (inv_ready),
+    .inv_ready   (unit_inv_ready),
     .inv_data    (inv_data),
     .kind        (inv_kind),
     .key         (inv_key),

@@ -86,7 +86,6 @@ Open (`signoff/pending` lists what sign-off sees):
 - **`scan_en` is not timed in the top's sign-off.** The top's sign-off holds it in both modes: chain 35 shifts on `mgmt_clk`, and those paths fall under the 1 ns bound of the register port's crossings. The top's flow times it.
 - **The partition's views carry no derate.** `write_timing_model` leaves it out, so the top's flow asks 25 ps more setup at each partition clock pin.
 - **Only the east-edge inputs are timed at slew in the views.** The other inputs are timed at none.
-- **Headers can be dropped after a core reset.** A root port's `rp{i}_in_ready` can take headers for up to three cycles after `core_rst_n` falls, before the partitions' reset acts, and those headers are dropped. No test covers it.
 - **`cfg_ack` is faster than the interface manual says.** The manual gives it two to eight cycles after `cfg_req`, and the partition always answers in two.
 - **The lowest margins are small.** They are +1.9 ps of partition hold and +1.9 ps of flat hold. On run top-30, routing every wire again after the routed repair cost 31.5 ps of setup, which the threshold swaps won back. The flow does not always repeat between machines. The integration notes give the spread seen between builds (section "Margins and repeatability").
 - **The register port's reset rule fails with the core clock below the management clock's rate.** That is outside the specified clocks (`make bench-slow-core`, verification manual).
