@@ -3,7 +3,7 @@ Integration notes
 
 ``pfu_top`` is delivered to chip integration as one hard block. It contains four placements of the hardened partition ``pfu_port``, one for each root port, and the top's own logic and macros in a centre column between the second and third partitions. The processor carries two of these blocks. Ports, formats and register maps are given in the interface manual, and the structure, floorplan derivations and timing budgets in the specification.
 
-The delivered block is release 1.0.1: run port-23 of the partition and run top-30 of the top, both signed off (record "Release 1.0.1"). Each figure names its run. Where a section gives runs port-19 and top-23, those are release 1.0's, and they were not measured again for release 1.0.1. The sections on static drop, flat timing, and margins give release 1.0.1's figures. ``signoff/pending`` lists the open items: ``scan_en`` is untimed in the top's sign-off (section "Scan").
+The delivered block is release 1.0.2: run port-24 of the partition and run top-31 of the top, both signed off (record "Release 1.0.2"). Each figure names its run. Where a section gives runs port-19 and top-23, those are release 1.0's, and they were not measured again since. The sections on static drop, flat timing, and margins give release 1.0.2's figures. ``signoff/pending`` lists the open items: ``scan_en`` is untimed in the top's sign-off (section "Scan").
 
 Levels and outlines
 -------------------
@@ -169,10 +169,10 @@ The top's M7 straps land on the partitions' M6 straps, and the top's own M5 and 
 The measured drops, from sign-off on each level and their sum from ``make ir-split`` (``build/reports/ir_split.txt``):
 
 ====  ==================  ================  ======  =====
-rail  pfu_port (port-23)  pfu_top (top-30)  sum     limit
+rail  pfu_port (port-24)  pfu_top (top-31)  sum     limit
 ====  ==================  ================  ======  =====
-VDD   0.789%              1.342%            2.131%  3%
-VSS   0.804%              1.253%            2.057%  3%
+VDD   0.789%              1.534%            2.323%  3%
+VSS   0.804%              1.716%            2.521%  3%
 ====  ==================  ================  ======  =====
 
 The top meets its 2.0% with M7 straps at 5.4 um, M8 at 12.5 um and M6 straps over its macros. The
@@ -336,13 +336,14 @@ port at both corners (at least +1.0 ps at FF), and setup at FF everywhere (at le
 ``u_port0`` by 13.6 ps: the top's part of the worst path is 650 ps against the 550 ps budget, and
 ``u_port3`` has nine hold buffers behind the pin, so both sides of that boundary still need work.
 
-On release 1.0.1 (runs port-23 and top-30, ``make flat-timing``) every one of the 72 groups meets its
+On release 1.0.2 (runs port-24 and top-31, ``make flat-timing``) every one of the 72 groups meets its
 budget at both corners, every partition pin's net is within its cells' limits, and the make target
-passes. At SS the lowest setup slack through a port is +15.3 ps (the scan outputs of ``u_port3``) and
-the lowest hold +59.4 ps. At FF the lowest setup is +206.8 ps and the lowest hold +10.0 ps (the
-``out_*`` inputs of ``u_port1``). The design's worst paths are +12.8 ps of setup at SS and +1.9 ps of
+passes. At SS the lowest setup slack through a port is +25.6 ps (the scan outputs of ``u_port1``) and
+the lowest hold +62.2 ps. At FF the lowest setup is +212.6 ps and the lowest hold +14.1 ps (the
+``out_*`` inputs of ``u_port3``). The design's worst paths are +7.9 ps of setup at SS and +1.9 ps of
 hold at FF, the latter the partition's own sign-off figure. ``u_port3``'s east-edge inputs read
-+43.0 ps at SS. On release 1.0 (runs port-19 and top-23) the lowest were +3.0 ps of setup and +3.2 ps of
++40.1 ps at SS. On release 1.0.1 (runs port-23 and top-30) the lowest were +12.8 ps of setup and
++1.9 ps of hold. On release 1.0 (runs port-19 and top-23) the lowest were +3.0 ps of setup and +3.2 ps of
 hold. The flat run counts the top's own port budgets from
 the top's reference register, as the top's sign-off does (``runs/flat_timing.rst``).
 
@@ -354,27 +355,27 @@ mode still times them at 200 MHz, and their hold stays checked in both modes.
 Margins and repeatability
 -------------------------
 
-The views and the flat run carry small margins. The lowest of release 1.0.1 are these (ps):
+The views and the flat run carry small margins. The lowest of release 1.0.2 are these (ps):
 
 ======================================  =====  ============================================  ================
 margin                                  slack  where                                         runs
 ======================================  =====  ============================================  ================
-partition hold at FF                    +1.9   inside the partition (no threshold swap)      port-22, port-23
-partition setup at SS                   +12.9                                                port-22, port-23
-top setup at SS, before the swaps       -20.8  after the routed repair routes again          top-30
-top setup at SS, after the swaps        +12.8  sign-off                                      top-30
-flat setup at SS                        +12.8  whole design; +15.3 at ``u_port3``'s scan     port-23, top-30
+partition hold at FF                    +1.9   inside the partition (no threshold swap)      port-23, port-24
+partition setup at SS                   +12.9                                                port-23, port-24
+top setup at SS, before the swaps       +7.9   after the routed repair routes again          top-31
+top setup at SS, after the swaps        +7.9   sign-off (no cell swapped)                    top-31
+flat setup at SS                        +7.9   whole design; +25.6 at ``u_port1``'s scan     port-24, top-31
                                                outputs, the lowest port group
-flat hold at FF                         +1.9   whole design, the partition's own figure;     port-23, top-30
-                                               +10.0 at ``u_port1``'s ``out_*`` inputs
+flat hold at FF                         +1.9   whole design, the partition's own figure;     port-24, top-31
+                                               +14.1 at ``u_port3``'s ``out_*`` inputs
 ======================================  =====  ============================================  ================
 
 The flow's clock tree, repair and routing steps run on 8 threads and do not always repeat between
 machines. On one machine at one thread count they have repeated every time:
 
 - runs port-16 and port-19 gave the same flow figures to the tenth of a ps;
-- runs port-20 and port-21 did too, and so did runs port-22 and port-23, whose views are the same byte
-  for byte.
+- runs port-20 and port-21 did too, and so did runs port-22, port-23 and port-24, whose views are the
+  same byte for byte.
 
 Between machines, builds from the same files have parted at the clock tree or at global routing:
 
@@ -407,7 +408,8 @@ repeaters and gates on the worst paths to LVT:
   by up to about 45 ps;
 - run top-30: setup went from +10.7 to -20.8 ps, and 37 swaps brought it to +12.0 ps in the flow and
   +12.8 ps at sign-off;
-- run top-29: setup went from +10.4 to -10.0 ps, and 8 swaps brought it to +7.8 ps.
+- run top-29: setup went from +10.4 to -10.0 ps, and 8 swaps brought it to +7.8 ps;
+- run top-31: setup went from +23.3 to +7.9 ps, and no cell was swapped.
 
 That spread, up to 31.5 ps, is larger than the routed repair's setup margin of 10.3 ps. The release
 relies on the swap stage to cover it.
@@ -415,12 +417,12 @@ relies on the swap stage to cover it.
 Since a955e17 the views time the east-edge inputs at 150 ps of slew, and since 107c409 each of those
 inputs has a buffer in the strip below its pin. Before that, the views' setup arcs carried neither the
 wire's slew nor the partition's 5% derate, and they were up to about 55 ps kinder than flat timing at
-``u_port3``'s ``cfg_wdata`` (run top-26: -29.6 ps flat). On runs port-23 and top-30, ``u_port3``'s
-east-edge inputs read +43.0 ps flat at SS, and the highest slew behind an east-edge input pin was
-109 ps. The views still carry no derate, and the top's flow keeps its 25 ps of setup at the
+``u_port3``'s ``cfg_wdata`` (run top-26: -29.6 ps flat). On runs port-24 and top-31, ``u_port3``'s
+east-edge inputs read +40.1 ps flat at SS, and the highest slew behind an east-edge input pin was
+106 ps. The views still carry no derate, and the top's flow keeps its 25 ps of setup at the
 partitions' clock pins for it.
 
-The delivered views, netlists and GDS are those of runs port-23 and top-30, and the figures in these
+The delivered views, netlists and GDS are those of runs port-24 and top-31, and the figures in these
 notes hold for them. A rebuild from the same files on another machine can part from them and land a few
 ps either side. With margins of about 2 ps of hold, a rebuilt level can therefore fall short by a few ps,
 and the swap stage mends only what a change of threshold flavour can cover. An integrator who rebuilds

@@ -579,6 +579,26 @@ the standard cells' (taps included), without the macros. The records give the to
      - 0 (global route)
      - 0 (router and sign-off)
      - 4,234 um2 (sign-off, the top's own cells)
+   * - ``release_1_0_2.rst``
+     - port-24
+     - 9d46f5b, ``make signoff`` in a clean clone (the partition's RTL unchanged)
+     - GDS and views; SIGNOFF PASS (29 passed); the same byte for byte as port-23
+     - +12.9 at sign-off
+     - 0
+     - +1.9 at sign-off
+     - 0 (global route)
+     - 0 (router and sign-off)
+     - 5,077 um2 (sign-off)
+   * - ``release_1_0_2.rst``
+     - top-31
+     - 9d46f5b, the same ``make signoff``, run port-24's views
+     - GDS; SIGNOFF FAIL on the record item only (cell area 5.2% over top-30's); SIGNOFF PASS (29 passed) by ``signoff run --record`` on the same build
+     - +7.9 at sign-off; flat +7.9
+     - 0
+     - +6.9 at sign-off; flat +1.9
+     - 0 (global route)
+     - 0 (router and sign-off)
+     - 4,453 um2 (sign-off, the top's own cells)
 
 Release 1.0
 -----------
@@ -590,6 +610,10 @@ since its freeze and the times of ``make signoff`` and ``make ci``.
 The record `Release 1.0.1 <release_1_0_1.rst>`_ gives the release's ``make signoff`` in two parts (runs
 port-23 and top-30, at de4ad51 and at 70998af on the same build), the trial run top-29, and the first
 candidate's whole ``make signoff`` of 98201c3 (runs port-21 and top-26), which did not sign off the top.
+
+The record `Release 1.0.2 <release_1_0_2.rst>`_ gives the whole ``make signoff`` of 9d46f5b (runs
+port-24 and top-31), with the core-reset change of the root ports, and the top's sign-off with
+``--record`` that followed it on the same build.
 
 The record `Runs port-22, top-27 and top-28 <reset_port_views.rst>`_ gives the trials of the changes
 since then, on a new machine.
@@ -632,5 +656,5 @@ placed partition in hand, so a new copy of either shows another run.
      - top-9, global route
      - pfu_top clock tree and routing
    * - ``pfu_top_layout.png``
-     - top-30, final database
-     - the README; Release 1.0.1
+     - top-31, final database
+     - the README; Release 1.0.2

@@ -21,16 +21,16 @@ pfu_top,bench_headers_per_kcycle,4000
 pfu_top,bench_hit_latency_cycles,6
 pfu_top,bench_window_end_ns,4638
 pfu_top,bench_window_start_ns,2638
-pfu_top,cell_area_um2,4233.59
+pfu_top,cell_area_um2,4453.21
 pfu_top,core_area_um2,88419.1
 pfu_top,die_area_um2,89790
 pfu_top,excepted_endpoints,380
 pfu_top,exceptions,15
-pfu_top,hold_slack_ns,0.006745
+pfu_top,hold_slack_ns,0.006862
 pfu_top,max_delays_ns,1
 pfu_top,period_ns,1
-pfu_top,power_mw,263.702
-pfu_top,setup_slack_ns,0.01277
-pfu_top,synth_cells,26671
+pfu_top,power_mw,263.368
+pfu_top,setup_slack_ns,0.007912
+pfu_top,synth_cells,26858
 pfu_top,timed_endpoints,20996
-pfu_top,wire_length_um,358953
+pfu_top,wire_length_um,367273

@@ -2,67 +2,58 @@
 
 Jindabyne-PFU is the PASID redirect and filtering unit for the four PCIe Gen5 x16 root ports of a server processor, which carries two of these blocks. Each request header is looked up by its function number and PASID. It is then sent upstream with its PASID replaced by a domain, redirected to a peer root port, or sent to the error path. The design is built in ASAP7 at 1.0 GHz as two levels: the partition `pfu_port`, hardened once and placed four times, and the top `pfu_top`, which holds the shared second-level cache, the table walker, the invalidation path and the register port.
 
-![pfu_top, run top-30](runs/pfu_top_layout.png)
+![pfu_top, run top-31](runs/pfu_top_layout.png)
 
-The top of run top-30 as `make top-image` draws it. It shows the four partitions as their abstracts with their signal pins, the six macros of the centre column (orange) and the top's own cells (blue). The top's cells stand in the column and along the south band, where the buffers of the partitions' east-edge pins are.
+The top of run top-31 as `make top-image` draws it. It shows the four partitions as their abstracts with their signal pins, the six macros of the centre column (orange) and the top's own cells (blue). The top's cells stand in the column and along the south band, where the buffers of the partitions' east-edge pins are.
 
-Release 1.0.1 is commit 0a2d538, and its design files are those of de4ad51. Both levels are signed off on runs port-23 and top-30: `signoff run` ended `SIGNOFF PASS pfu_port: 29 passed` and `SIGNOFF PASS pfu_top: 30 passed`, and every project check passed. The release ran in two parts, and the record [Release 1.0.1](runs/release_1_0_1.rst) gives both:
+Release 1.0.2 is built from commit 9d46f5b, which closes the root ports and the invalidation port from the assertion of `core_rst_n` until the core domain has left reset. One whole `make signoff` in a clean clone of 9d46f5b, with an empty build folder, built runs port-24 and top-31 and passed every project check. The partition's sign-off ended `SIGNOFF PASS pfu_port: 29 passed`. The top's failed only its record item, since the change moved the top's cell area 5.2% from the recorded figures. `signoff run --record` on the same build then wrote the new figures and ended `SIGNOFF PASS pfu_top: 29 passed`, with the record item not compared. The record [Release 1.0.2](runs/release_1_0_2.rst) gives the run.
 
-1. A whole `make signoff` in a clean clone of de4ad51 built both levels and passed the partition's sign-off. The top's sign-off failed on two stale pending rows and on the recorded wire length.
-2. After commits 1decc5d and 70998af corrected those two files, `make signoff` ran again in a clone of 70998af on the same build. It redid no stage.
-
-Commit 0a2d538 then corrected the hand-off's Liberty check, which `make signoff` does not run, and `make handoff` passed on that build.
-
-Release 1.0 (faf2398, record [Release 1.0](runs/release_1_0.rst)) is the release before it. The table below is release 1.0.1's.
+Release 1.0.1 (0a2d538, runs port-23 and top-30, record [Release 1.0.1](runs/release_1_0_1.rst)) and release 1.0 (faf2398, record [Release 1.0](runs/release_1_0.rst)) came before it. The table below is release 1.0.2's.
 
 ## Targets and results
 
 Slack is at SS (0.63 V, 100 C) for setup and at FF for hold. It is taken with 5% derates, 10% on the typical-only SRAM views and 30 ps of setup uncertainty, so every timing figure is an estimate.
 
-Sign-off's figures come from `signoff run` within part 2 of release 1.0.1's `make signoff`, on the GDS of runs port-23 and top-30. The project's checks ran in both parts on that build. `runs/signoff.csv` holds the figures that the record item compares:
+Sign-off's figures come from `signoff run` on the GDS of runs port-24 and top-31, and the project's checks from the same `make signoff`. `runs/signoff.csv` holds the figures that the record item compares: the partition's are run port-22's, which runs port-23 and port-24 repeated, and the top's are run top-31's.
 
-- the partition's figures are run port-22's, which run port-23 repeated;
-- the top's cell counts, areas, wire length, slack, endpoints and exceptions are run top-30's;
-- the top's power is run top-21's (263.7 mW; top-30 reads 263.4), and its bench figures, the same on every run since, are earlier runs'.
-
-Every run is listed in [Runs](runs/index.rst). The design files of every row are those of de4ad51.
+Every run is listed in [Runs](runs/index.rst).
 
 | target | specification | result | run |
 |---|---|---|---|
-| headers per 1,000 cycles, four ports | at least 3,990 (one a cycle a port) | 4,000 | bench `test=workload`, sign-off on port-23 and top-30 |
-| hit latency, south to north | at most 8 cycles | 6 cycles | bench `test=workload`, sign-off on port-23 and top-30 |
-| SRAM macros | 42 at four ways, 34 at `CONTEXT_WAYS` = 2 | 34 (7 in each partition, 6 in the top) | final netlists of port-23 and top-30 |
-| partition cells | about 24,000 | 31,052 after synthesis (sign-off's `synth_cells`), 34,181 placed (without spacers, taps and macros) | sign-off and `make slvt` on port-23 |
-| top's own cells | about 15,000 | 26,671 after synthesis, 31,650 placed | sign-off and `make slvt` on top-30 |
-| cells over the chip (top and four partitions) | about 111,000 placed | 168,374 placed | `make slvt` on port-23 and top-30 |
-| SLVT share | at most 25% | 0% (LVT and RVT only) | `make slvt` on port-23 and top-30 |
-| partition utilization | 52% | 51.64% | sign-off on port-23 |
-| partition outline | at most 14,700 um2 | 76.788 x 191.43 um, 14,699.5 um2 | sign-off on port-23 |
-| top outline | at most 90,000 um2 | 412.032 x 217.92 um, 89,790 um2 | sign-off on top-30 |
-| partition setup slack at SS | at least 0 | +12.9 ps | sign-off on port-23 |
-| partition hold slack at FF | at least 0 | +1.9 ps (no threshold swap) | sign-off on port-23 |
-| top setup slack at SS | at least 0 | +12.8 ps (-20.8 ps in the flow before the threshold swaps) | sign-off on top-30 |
-| top hold slack at FF | at least 0 | +6.7 ps | sign-off on top-30 |
-| data slew, top | at most Liberty's 320 ps; at most the views' 150 ps at the partitions' east-edge inputs | 267.5 ps (FF); 108.4 ps at `u_port1/inv_function[3]` (SS) | sign-off on top-30 |
-| flat slack at the partition ports, SS | at least 0 at every instance | setup +15.3 ps (scan outputs of `u_port3`), hold +59.4 ps; every group met | `make flat-timing` on port-23 and top-30 |
-| flat slack at the partition ports, FF | at least 0 at every instance | setup +206.8 ps, hold +10.0 ps (`out_*` inputs of `u_port1`); every group met | `make flat-timing` on port-23 and top-30 |
-| flat slack over the whole design |  | setup +12.8 ps at SS, hold +1.9 ps at FF (the figure of the partition's own sign-off) | `make flat-timing` on port-23 and top-30 |
-| slew at the partition pins, flat | within each cell's max_transition and max_capacitance | 2,360 pins within; at most 133.2 ps behind an input (`u_port2/scan_en`, SS) | `make flat-timing` on port-23 and top-30 |
-| clock offset between the levels |  | the top's facing registers 13.1 (`u_port0`, SS) to 22.6 ps (`u_port1`, FF) early | `make top-clock-report TOP_CLOCK_STAGE=final` on top-30 |
-| static IR drop, partition | at most 1.0% | 0.79% (VDD), 0.80% (VSS) | sign-off on port-23 |
-| static IR drop, top | at most 2.0% | 1.34% (VDD), 1.25% (VSS) | sign-off on top-30 |
-| static IR drop, both levels added | at most 3% | 2.13% (VDD), 2.06% (VSS) | `make ir-split` on port-23 and top-30 |
-| DRC, LVS and routing, partition | clean | pass (LVS traces metal, as ASAP7 has no deck) | sign-off on port-23 |
-| DRC, LVS and routing, top | clean | pass | sign-off on top-30 |
-| mutants caught, all modules (top's draw) | 26 of 30 | 29 | sign-off on top-30, and in CI |
-| mutants caught, control logic (top's draw) | 14 of 20 | 17 | sign-off on top-30, and in CI |
-| mutants caught, all modules (partition's draw) | 26 of 30 | 27 | sign-off on port-23 |
-| mutants caught, control logic (partition's draw) | 14 of 20 | 20 | sign-off on port-23 |
-| line and branch coverage, partition | 90% each | 100% and 100% | sign-off on port-23 |
-| line and branch coverage, top | 90% each | 99.83% and 99.80% | sign-off on top-30 |
-| scan shift, partition | every bit of every chain right | 8 chains, 6,363 flops, passes | `make scan-sim-port` on port-23 |
-| scan shift, top | every bit of every chain right | 36 chains, 4,016 flops of the top's and 25,452 of the partitions', passes | `make scan-sim-top` on top-30 with port-23 |
-| scan inputs reach only SI pins | proof of the functional-mode exception | passes at both levels (8 and 36 ports) | `make scan-reach` on port-23 and top-30 |
+| headers per 1,000 cycles, four ports | at least 3,990 (one a cycle a port) | 4,000 | bench `test=workload`, sign-off on port-24 and top-31 |
+| hit latency, south to north | at most 8 cycles | 6 cycles | bench `test=workload`, sign-off on port-24 and top-31 |
+| SRAM macros | 42 at four ways, 34 at `CONTEXT_WAYS` = 2 | 34 (7 in each partition, 6 in the top) | final netlists of port-24 and top-31 |
+| partition cells | about 24,000 | 31,052 after synthesis (sign-off's `synth_cells`), 34,181 placed (without spacers, taps and macros) | sign-off and `make slvt` on port-24 |
+| top's own cells | about 15,000 | 26,858 after synthesis, 33,772 placed | sign-off and `make slvt` on top-31 |
+| cells over the chip (top and four partitions) | about 111,000 placed | 170,496 placed | `make slvt` on port-24 and top-31 |
+| SLVT share | at most 25% | 0% (LVT and RVT only) | `make slvt` on port-24 and top-31 |
+| partition utilization | 52% | 51.64% | sign-off on port-24 |
+| partition outline | at most 14,700 um2 | 76.788 x 191.43 um, 14,699.5 um2 | sign-off on port-24 |
+| top outline | at most 90,000 um2 | 412.032 x 217.92 um, 89,790 um2 | sign-off on top-31 |
+| partition setup slack at SS | at least 0 | +12.9 ps | sign-off on port-24 |
+| partition hold slack at FF | at least 0 | +1.9 ps (no threshold swap) | sign-off on port-24 |
+| top setup slack at SS | at least 0 | +7.9 ps (no threshold swap) | sign-off on top-31 |
+| top hold slack at FF | at least 0 | +6.9 ps | sign-off on top-31 |
+| data slew, top | at most Liberty's 320 ps; at most the views' 150 ps at the partitions' east-edge inputs | no pin over its limit; nearest it 105.9 ps at `u_port1/inv_pasid[15]` against 150 ps (SS) | sign-off on top-31 |
+| flat slack at the partition ports, SS | at least 0 at every instance | setup +25.6 ps (scan outputs of `u_port1`), hold +62.2 ps; every group met | `make flat-timing` on port-24 and top-31 |
+| flat slack at the partition ports, FF | at least 0 at every instance | setup +212.6 ps, hold +14.1 ps (`out_*` inputs of `u_port3`); every group met | `make flat-timing` on port-24 and top-31 |
+| flat slack over the whole design |  | setup +7.9 ps at SS, hold +1.9 ps at FF (the figure of the partition's own sign-off) | `make flat-timing` on port-24 and top-31 |
+| slew at the partition pins, flat | within each cell's max_transition and max_capacitance | 2,360 pins within; at most 106 ps behind an input (`u_port1/inv_pasid[15]`, SS) | `make flat-timing` on port-24 and top-31 |
+| clock offset between the levels |  | the top's facing registers 5.0 (`u_port2`, SS) to 17.6 ps (`u_port3`, FF) early | `make top-clock-report TOP_CLOCK_STAGE=final` on top-31 |
+| static IR drop, partition | at most 1.0% | 0.79% (VDD), 0.80% (VSS) | sign-off on port-24 |
+| static IR drop, top | at most 2.0% | 1.53% (VDD), 1.72% (VSS) | sign-off on top-31 |
+| static IR drop, both levels added | at most 3% | 2.32% (VDD), 2.52% (VSS) | `make ir-split` on port-24 and top-31 |
+| DRC, LVS and routing, partition | clean | pass (LVS traces metal, as ASAP7 has no deck) | sign-off on port-24 |
+| DRC, LVS and routing, top | clean | pass | sign-off on top-31 |
+| mutants caught, all modules (top's draw) | 26 of 30 | 29 | sign-off on top-31, and in CI |
+| mutants caught, control logic (top's draw) | 14 of 20 | 17 | sign-off on top-31, and in CI |
+| mutants caught, all modules (partition's draw) | 26 of 30 | 27 | sign-off on port-24 |
+| mutants caught, control logic (partition's draw) | 14 of 20 | 20 | sign-off on port-24 |
+| line and branch coverage, partition | 90% each | 100% and 100% | sign-off on port-24 |
+| line and branch coverage, top | 90% each | 99.83% and 99.80% | sign-off on top-31 |
+| scan shift, partition | every bit of every chain right | 8 chains, 6,363 flops, passes | `make scan-sim-port` on port-24 |
+| scan shift, top | every bit of every chain right | 36 chains, 4,016 flops of the top's and 25,452 of the partitions', passes | `make scan-sim-top` on top-31 with port-24 |
+| scan inputs reach only SI pins | proof of the functional-mode exception | passes at both levels (8 and 36 ports) | `make scan-reach` on port-24 and top-31 |
 | four-state simulation | no unknown control output after reset | passes (RTL and netlist forms) | `make xcheck` within `make signoff` |
 
 ## Status
@@ -76,18 +67,18 @@ Closed:
 - the constraints by mode for both levels;
 - both flows to GDS and views;
 - the scan shift simulation and the scan-input proof on the final netlists;
-- release 1.0.1, signed off at both levels, with every project check passing;
+- release 1.0.2, with the core-reset change of the root ports and the invalidation port, built by one whole `make signoff` and signed off at both levels, with every project check passing;
 - flat timing and slew with no violation at any instance's ports;
 - `make handoff`, which writes the views for chip integration.
 
 Open (`signoff/pending` lists what sign-off sees):
 
-- **The release ran in two parts.** The release procedure asks for one whole `make signoff` from an empty build folder. Part 2 reused part 1's build, since a new whole run takes about four hours.
+- **The top's SIGNOFF PASS came from a second run.** The whole `make signoff` of 9d46f5b failed the top's record item, because the change moved its cell area, and `signoff run --record` on the same build passed with that item not compared. A whole `make signoff` of the commit that holds the new figures, about four hours, was not run.
 - **`scan_en` is not timed in the top's sign-off.** The top's sign-off holds it in both modes: chain 35 shifts on `mgmt_clk`, and those paths fall under the 1 ns bound of the register port's crossings. The top's flow times it.
 - **The partition's views carry no derate.** `write_timing_model` leaves it out, so the top's flow asks 25 ps more setup at each partition clock pin.
 - **Only the east-edge inputs are timed at slew in the views.** The other inputs are timed at none.
 - **`cfg_ack` is faster than the interface manual says.** The manual gives it two to eight cycles after `cfg_req`, and the partition always answers in two.
-- **The lowest margins are small.** They are +1.9 ps of partition hold and +1.9 ps of flat hold. On run top-30, routing every wire again after the routed repair cost 31.5 ps of setup, which the threshold swaps won back. The flow does not always repeat between machines. The integration notes give the spread seen between builds (section "Margins and repeatability").
+- **The lowest margins are small.** They are +1.9 ps of partition hold and +1.9 ps of flat hold. On run top-30, routing every wire again after the routed repair cost 31.5 ps of setup, which the threshold swaps won back, and on run top-31 it cost 15.4 ps. The flow does not always repeat between machines. The integration notes give the spread seen between builds (section "Margins and repeatability").
 - **The register port's reset rule fails with the core clock below the management clock's rate.** That is outside the specified clocks (`make bench-slow-core`, verification manual).
 - **The throughput count with fills inside the measured window was not run.**
 - **Some mutants survive.** The verification manual lists them.
