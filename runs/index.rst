@@ -592,7 +592,7 @@ the standard cells' (taps included), without the macros. The records give the to
    * - ``release_1_0_2.rst``
      - top-31
      - 9d46f5b, the same ``make signoff``, run port-24's views
-     - GDS; SIGNOFF FAIL on the record item only (cell area 5.2% over top-30's); SIGNOFF PASS (29 passed) by ``signoff run --record`` on the same build
+     - GDS; SIGNOFF FAIL on the record item only (cell area 5.2% over top-30's); SIGNOFF PASS (30 passed) on the same build at 0ea1ba3, after ``signoff run --record``
      - +7.9 at sign-off; flat +7.9
      - 0
      - +6.9 at sign-off; flat +1.9

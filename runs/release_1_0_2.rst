@@ -41,8 +41,14 @@ item again::
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS pfu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The release therefore has its SIGNOFF PASS of the top from that second run, in which the record item
-compared nothing. A whole ``make signoff`` of the commit that holds the new figures was not run.
+In a clone of 0ea1ba3, the commit that holds those figures, ``signoff run signoff/pfu_top.toml -j 6``
+(with its own output folder) then judged the same build with the record compared, in 31 minutes::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS pfu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release therefore has its SIGNOFF PASS of the top from runs after the whole ``make signoff``, on
+its build. A whole ``make signoff`` of the commit that holds the new figures was not run.
 
 ==================================================  ===============================================  ========
 step                                                result                                           time
@@ -53,6 +59,7 @@ top, views to GDS (run top-31)                      flow setup +7.9 ps, hold +6.
 ``signoff run`` on ``pfu_top``                      ``SIGNOFF FAIL pfu_top``: record only            37 min
 project checks                                      all pass                                         14 min
 ``signoff run --record`` on ``pfu_top``             ``SIGNOFF PASS pfu_top: 29 passed``              38 min
+``signoff run`` on ``pfu_top`` at 0ea1ba3           ``SIGNOFF PASS pfu_top: 30 passed``              31 min
 ``make handoff``                                    ``HANDOFF PASSED``, 48 arcs within 3 ps          3 min
 ==================================================  ===============================================  ========
 

@@ -6,7 +6,7 @@ Jindabyne-PFU is the PASID redirect and filtering unit for the four PCIe Gen5 x1
 
 The top of run top-31 as `make top-image` draws it. It shows the four partitions as their abstracts with their signal pins, the six macros of the centre column (orange) and the top's own cells (blue). The top's cells stand in the column and along the south band, where the buffers of the partitions' east-edge pins are.
 
-Release 1.0.2 is built from commit 9d46f5b, which closes the root ports and the invalidation port from the assertion of `core_rst_n` until the core domain has left reset. One whole `make signoff` in a clean clone of 9d46f5b, with an empty build folder, built runs port-24 and top-31 and passed every project check. The partition's sign-off ended `SIGNOFF PASS pfu_port: 29 passed`. The top's failed only its record item, since the change moved the top's cell area 5.2% from the recorded figures. `signoff run --record` on the same build then wrote the new figures and ended `SIGNOFF PASS pfu_top: 29 passed`, with the record item not compared. The record [Release 1.0.2](runs/release_1_0_2.rst) gives the run.
+Release 1.0.2 is built from commit 9d46f5b, which closes the root ports and the invalidation port from the assertion of `core_rst_n` until the core domain has left reset. One whole `make signoff` in a clean clone of 9d46f5b, with an empty build folder, built runs port-24 and top-31 and passed every project check. The partition's sign-off ended `SIGNOFF PASS pfu_port: 29 passed`. The top's failed only its record item, since the change moved the top's cell area 5.2% from the recorded figures. `signoff run --record` on the same build then wrote the new figures, and at the commit that holds them (0ea1ba3) `signoff run` on that build ended `SIGNOFF PASS pfu_top: 30 passed`. The record [Release 1.0.2](runs/release_1_0_2.rst) gives the run.
 
 Release 1.0.1 (0a2d538, runs port-23 and top-30, record [Release 1.0.1](runs/release_1_0_1.rst)) and release 1.0 (faf2398, record [Release 1.0](runs/release_1_0.rst)) came before it. The table below is release 1.0.2's.
 
@@ -73,7 +73,7 @@ Closed:
 
 Open (`signoff/pending` lists what sign-off sees):
 
-- **The top's SIGNOFF PASS came from a second run.** The whole `make signoff` of 9d46f5b failed the top's record item, because the change moved its cell area, and `signoff run --record` on the same build passed with that item not compared. A whole `make signoff` of the commit that holds the new figures, about four hours, was not run.
+- **The top's SIGNOFF PASS came from a second run.** The whole `make signoff` of 9d46f5b failed the top's record item, because the change moved its cell area, and the top's pass came from `signoff run` on the same build once the new figures were recorded (0ea1ba3). A whole `make signoff` of the commit that holds the new figures, about four hours, was not run.
 - **`scan_en` is not timed in the top's sign-off.** The top's sign-off holds it in both modes: chain 35 shifts on `mgmt_clk`, and those paths fall under the 1 ns bound of the register port's crossings. The top's flow times it.
 - **The partition's views carry no derate.** `write_timing_model` leaves it out, so the top's flow asks 25 ps more setup at each partition clock pin.
 - **Only the east-edge inputs are timed at slew in the views.** The other inputs are timed at none.
