@@ -29,7 +29,7 @@ First review
      - A fill learns its way at P2 and must write that way's tag while the next header's read is sampled on the same one-port macro, so either the write is lost or the header reads a half-written set. The 64x256 policy macro has no write mask, so a fill of one way is a read and a write of the whole row, which meets the next header's read.
      - high
      - A fill takes two pipeline slots. It picks its way at P1 and writes that way's tag in its own access, reads the other ways to clear a duplicate of its key, reads the policy row at P2 and writes it back merged at P3. Second-level installs and clears are likewise two tag cycles, and a function sweep takes 512.
-     - ``test=fills`` phase "R3, fills followed back to back by headers of the same set, the fill's key and the victim's". Pipeline model, one policy macro access a cycle. A throughput count with fills in the measured window was not run: the ``workload`` run measures 4,000 headers per 1,000 cycles on keys that were all filled before its window opens, and checks that each of them was walked only once.
+     - ``test=fills`` phases "R3, fills followed back to back by headers of the same set, the fill's key and the victim's", "R3, throughput with fills in the window, eight walks of one port released together, port by port" and "R3, throughput with fills in the window, a lighter mix of misses with random walk times". In the last two, each port must accept 1,000 - 3F headers in a window of 1,000 cycles in which F of its misses are filled, and each missed key must be walked once. Pipeline model, one policy macro access a cycle.
    * - R4
      - Posted write W0 of a function misses, and W1 and W2 hit but park for order, so the count is 3. W0's replay still sees a non-zero count and parks again, and the function never drains. If replays skip the test instead, W1's replay can miss again after an eviction or invalidation while W2's replay hits and overtakes it.
      - high

@@ -32,7 +32,9 @@ queue        a full queue of parked posted writes (S2), one cold key at full rat
 fills        R2, R3, R5, a function invalidation while a walk holds the old entry (S1),
              misses during a second-level sweep (S1), invalidations while a read is parked
              waiting for its fill (S4), invalidation kinds none and global, every way of 16
-             second-level sets evicted with a lookup of the evicted key one cycle behind
+             second-level sets evicted with a lookup of the evicted key one cycle behind,
+             and the south-port count of each port with fills inside a window of 1,000
+             cycles (R3), which prints ``headers_per_kcycle`` and fills for each port
 faults       every walk fault and AXI error response, functions above 31, reserved kinds,
              permissions, blocked policy and the eight peer windows
 registers    every core register, the directory-pointer table, unmapped addresses, the
@@ -48,6 +50,34 @@ random       mixed traffic with invalidations, memory changes, faults and mid-ru
 R1 to R9 are the findings of the first review and S1 to S5 those of the second, as ``doc/design_review.rst`` lists them. Each bench phase prints its name, and every name starts with the run and the finding that it covers.
 
 The six counterexamples that the Murphi models gave for wrong readings of the rules (``doc/models.rst``) are phases of ``misses``, ``order``, ``queue`` and ``fills``.
+
+Throughput with fills
+---------------------
+
+The ``workload`` window holds no fill, because its keys are all filled before it opens. Two phases at the end of ``fills`` count the headers that each root port accepts in a window of 1,000 cycles while fills arrive. Every port streams hits of function 18 back to back with the north ports ready, and reads and atomics of functions 19 to 21 miss among them, each on a new key. In the first phase the table reads of eight misses of one port are held until all eight wait and are then released together, so that the fill queue passes their fills on at its limit of one every three cycles. The ports take turns. In the second phase each port misses about once in 32 cycles, with memory latencies of 4 to 20 cycles. At most eight misses wait on a port at a time, so none parks without a slot.
+
+A fill takes two P1 slots and the replay of the header that waits for it takes one, and every other slot goes to the south port (the specification, sections Pipeline and Fills). A port with F misses in the window must therefore accept 1,000 - 3F headers, give or take the one that P0 may hold across either end of the window, and the phase fails otherwise. The partition's fill handshake cannot be seen at the top's ports, so F is the number of misses sent. Each of them must be walked exactly once and must leave the north port before the window closes, so that its fill and replay lie inside it. Each miss is taken to cause one replay, as the replay rules give for a read that waits only for its own slot's fill. The hit keys stand alone in context sets that no missed key uses, by the set hash that the bench copies from the RTL, so no fill evicts a hit key.
+
+On the bench of this landing (``+test=fills``), every port accepted exactly 1,000 - 3F headers. The longest stall is the longest run of cycles in which a port offered a header and accepted none. Eight fills of one port with their replays take 24 slots, and stalls of 16 to 20 cycles in the first phase show fills arriving close to the fill queue's limit.
+
+=======  ====  ==================  =====  =============  ==========  =============
+phase    port  headers per kcycle  fills  replays taken  1,000 - 3F  longest stall
+=======  ====  ==================  =====  =============  ==========  =============
+bunched  0     880                 40     40             880         16
+bunched  1     880                 40     40             880         17
+bunched  2     880                 40     40             880         17
+bunched  3     904                 32     32             904         20
+lighter  0     925                 25     25             925         4
+lighter  1     916                 28     28             916         5
+lighter  2     928                 24     24             928         4
+lighter  3     937                 21     21             937         2
+=======  ====  ==================  =====  =============  ==========  =============
+
+With the empty slot behind a fill widened to two slots in a copy of the RTL, the first phase failed on port 0::
+
+  BENCH FAIL fills: R3 bunched fills: port 0 accepted 840 headers in 1000 cycles with 40 fills and 40 replays, fewer than the 879 that two slots a fill and one a replay leave (cycle 101645)
+
+With the bench's count set to four slots a miss instead of three, the phase failed on the upper bound (port 0 accepted 880 headers, more than the 841 allowed). With no empty slot behind a fill, the RTL's assertion on the policy macro port fails, and with assertions off the first phase fails the content check while its hit keys are warmed.
 
 Mutants
 -------
@@ -163,6 +193,7 @@ Weaknesses
 - The set hashes are not part of the interface. The second-level victim phase copies both from the RTL and fails if its aim misses, while "same set" in R3 and the eviction in R4 still rest on many keys rather than on chosen ones.
 - The second-level victim phase covers 16 of the 256 sets.
 - The R3 limit on walks is loose: it accepts up to 30 where the design makes 17.
-- Throughput with fills inside the measured window is not measured, and fills now go at most one every three cycles a partition.
+- The throughput count with fills sees neither the fills nor the replays. It takes one of each for every miss that it sends, which holds only while every miss has a slot and no hit key misses. A hit key evicted by a fill, as a wrong copy of the context-set hash would allow, shows as a shortfall of headers and fails the phase.
+- The throughput count with fills measures one seed, with four or five rounds of eight fills a port in the bunched phase. Misses are sent only from the opening of the window to 150 cycles before its end (300 in the lighter phase), so no fill lies across either end.
 - The reset window of the root ports and the invalidation port is the bench's fixed count of five edges after the rise of ``core_rst_n``, not a signal of the RTL. It is sampled at rising edges only and is not checked before the first reset. The reset pulses meet the root ports with hits only, so no miss is parked in the replay queue at the fall, and the invalidations that meet them are global ones on an idle port.
 - The bench is built with about 120 ``unroll_disable`` pragmas, without which Verilator's C++ does not compile in reasonable time.

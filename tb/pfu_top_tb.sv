@@ -252,6 +252,11 @@ module pfu_top_tb;
   int unsigned window_departures = 0;
   bit          count_stalls = 0;
   int unsigned stall_cycles [4] = '{default: 0};
+  longint      accept_window_open = 0;
+  longint      accept_window_close = 0;
+  int unsigned window_accepts [4] = '{default: 0};
+  longint      window_longest_stall [4] = '{default: 0};
+  longint      group_last_departure [int];
 
   function automatic int pointer_index(logic [29:0] key);
     return int'({key[29:28], key[24:20]});
@@ -500,6 +505,12 @@ module pfu_top_tb;
       fail($sformatf("bench reused serial %0d", record.serial));
     end
     pending[record.serial] = record;
+    if (cycle >= accept_window_open && cycle < accept_window_close) begin
+      window_accepts[port]++;
+      if (cycle - last_accept_cycle[port] - 1 > window_longest_stall[port]) begin
+        window_longest_stall[port] = cycle - last_accept_cycle[port] - 1;
+      end
+    end
     last_accept_cycle[port] = cycle;
     if (group_accepted.exists(group)) begin
       group_accepted[group]++;
@@ -609,6 +620,7 @@ module pfu_top_tb;
       group_departed[record.group] = 1;
     end
     departed_count[port]++;
+    group_last_departure[record.group] = cycle;
     if (count_window) begin
       window_departures++;
     end
@@ -2484,6 +2496,188 @@ module pfu_top_tb;
     u_memory.arready_pct = arready_pct;
   endtask
 
+  // throughput with fills inside a measured window: hits of one function stream back to back on every
+  // port while reads and atomics of three other functions miss, each on a new key whose walk fills it
+  // inside the window. The hit keys sit alone in their context sets and the missed keys stay out of
+  // those sets, so no fill can evict a hit key.
+  localparam int FILL_WINDOW_CYCLES = 1000;
+  localparam int FILL_HIT_FUNCTION = 18;
+  localparam int FILL_MISS_FUNCTION = 19;
+
+  function automatic logic [29:0] key_outside_sets(int port, int function_number, logic [63:0] sets);
+    logic [29:0] key;
+    /* verilator unroll_disable */
+    do begin
+      key = new_key(port, function_number);
+    end while (sets[context_set(key)]);
+    return key;
+  endfunction
+
+  function automatic void send_hit(logic [29:0] keys [$], int group);
+    logic [29:0] key;
+    int          port;
+    key = keys[$urandom_range(keys.size() - 1)];
+    port = int'(key[29:28]);
+    send(port, make_header(traffic_kind(), key[27:20], 1'b1, key[19:0], $urandom_range(99) < 5,
+                           $urandom_range(99) < 5, traffic_address(port)), group);
+  endfunction
+
+  function automatic void send_miss(logic [29:0] key, int group);
+    define_key(key, random_entry());
+    send_key(key, ($urandom_range(3) == 0) ? KIND_ATOMIC : KIND_READ, group);
+  endfunction
+
+  // bunched: eight misses of one port at a time, whose table reads are held until all eight wait, so
+  // that their fills reach the partition at the fill queue's rate; otherwise a miss now and then on
+  // every port, at most eight waiting on a port so that none parks without a slot
+  task automatic fills_in_window(logic [29:0] hits [4][$], logic [63:0] hit_sets [4], bit bunched, int hit_group,
+                                 int miss_group, string what);
+    logic [29:0] misses [$];
+    int unsigned sent [4];
+    int unsigned expected [4];
+    int          round_port;
+    bit          gathering;
+    longint      round_start;
+    longint      last_miss;
+    logic [29:0] key;
+
+    /* verilator unroll_disable */
+    for (int port = 0; port < 4; port++) begin
+      sent[port] = 0;
+      window_accepts[port] = 0;
+      window_longest_stall[port] = 0;
+    end
+    round_port = 0;
+    gathering = 0;
+    round_start = 0;
+    accept_window_open = cycle + 40;
+    accept_window_close = accept_window_open + FILL_WINDOW_CYCLES;
+    // the last misses are sent early enough for their fills and replays to fall inside the window
+    last_miss = accept_window_close - (bunched ? 150 : 300);
+
+    /* verilator unroll_disable */
+    while (cycle < accept_window_close) begin
+      /* verilator unroll_disable */
+      for (int port = 0; port < 4; port++) begin
+        /* verilator unroll_disable */
+        while (send_queue[port].size() < 4) begin
+          send_hit(hits[port], hit_group);
+        end
+      end
+
+      if (bunched) begin
+        if (gathering && u_memory.held_count() == 8) begin
+          u_memory.release_all();
+          gathering = 0;
+          round_port = (round_port + 1) % 4;
+        end else if (gathering && cycle > round_start + 2000) begin
+          fail($sformatf("%s: the eight walks of port %0d did not all reach their table reads", what, round_port));
+        end else if (!gathering && cycle >= accept_window_open && cycle < last_miss
+                     && departed_in(miss_group + round_port) == sent[round_port]) begin
+          /* verilator unroll_disable */
+          for (int n = 0; n < 8; n++) begin
+            key = key_outside_sets(round_port, FILL_MISS_FUNCTION + n % 3, hit_sets[round_port]);
+            u_memory.hold('1, table_address(key));
+            send_miss(key, miss_group + round_port);
+            misses.push_back(key);
+            sent[round_port]++;
+          end
+          gathering = 1;
+          round_start = cycle;
+        end
+      end else if (cycle >= accept_window_open && cycle < last_miss) begin
+        /* verilator unroll_disable */
+        for (int port = 0; port < 4; port++) begin
+          if (sent[port] - departed_in(miss_group + port) < 8 && $urandom_range(31) == 0) begin
+            key = key_outside_sets(port, FILL_MISS_FUNCTION + $urandom_range(2), hit_sets[port]);
+            send_miss(key, miss_group + port);
+            misses.push_back(key);
+            sent[port]++;
+          end
+        end
+      end
+      @(posedge core_clk);
+    end
+    u_memory.release_all();
+
+    wait_group(hit_group, 3000, what);
+    /* verilator unroll_disable */
+    for (int port = 0; port < 4; port++) begin
+      if (sent[port] != 0) begin
+        wait_group(miss_group + port, 3000, what);
+        if (group_last_departure[miss_group + port] >= accept_window_close) begin
+          fail($sformatf("%s: a missed header of port %0d left in cycle %0d, after the window closed in cycle %0d",
+                         what, port, group_last_departure[miss_group + port], accept_window_close));
+        end
+      end
+    end
+
+    // each fill takes its own slot and the empty one behind it, and the replay of the header waiting
+    // for it one more. P0 may hold one header across either end of the window, so one is allowed each way
+    /* verilator unroll_disable */
+    for (int port = 0; port < 4; port++) begin
+      expected[port] = FILL_WINDOW_CYCLES - 3 * sent[port];
+      $display("%s: port %0d headers_per_kcycle %0d fills %0d replays %0d expected %0d longest_stall %0d", what, port,
+               window_accepts[port] * 1000 / FILL_WINDOW_CYCLES, sent[port], sent[port],
+               expected[port] * 1000 / FILL_WINDOW_CYCLES, window_longest_stall[port]);
+    end
+    /* verilator unroll_disable */
+    for (int port = 0; port < 4; port++) begin
+      if (window_accepts[port] + 1 < expected[port]) begin
+        fail($sformatf("%s: port %0d accepted %0d headers in %0d cycles with %0d fills and %0d replays, fewer than the %0d that two slots a fill and one a replay leave",
+                       what, port, window_accepts[port], FILL_WINDOW_CYCLES, sent[port], sent[port], expected[port] - 1));
+      end
+      if (window_accepts[port] > expected[port] + 1) begin
+        fail($sformatf("%s: port %0d accepted %0d headers in %0d cycles with %0d fills and %0d replays, more than the %0d that two slots a fill and one a replay leave, so a fill or a replay took fewer slots",
+                       what, port, window_accepts[port], FILL_WINDOW_CYCLES, sent[port], sent[port], expected[port] + 1));
+      end
+    end
+    /* verilator unroll_disable */
+    foreach (misses[k]) begin
+      expect_walks(misses[k], 1, what);
+    end
+  endtask
+
+  task automatic fills_throughput();
+    logic [29:0] key;
+    logic [29:0] hits [4][$];
+    logic [29:0] hit_keys [$];
+    logic [63:0] hit_sets [4];
+
+    phase("fills: R3, throughput with fills in the window, eight walks of one port released together, port by port");
+    /* verilator unroll_disable */
+    for (int port = 0; port < 4; port++) begin
+      hit_sets[port] = '0;
+      /* verilator unroll_disable */
+      for (int function_number = FILL_HIT_FUNCTION; function_number < FILL_MISS_FUNCTION + 3; function_number++) begin
+        setup_function(port, function_number);
+      end
+      /* verilator unroll_disable */
+      for (int n = 0; n < 8; n++) begin
+        key = key_outside_sets(port, FILL_HIT_FUNCTION, hit_sets[port]);
+        hit_sets[port][context_set(key)] = 1'b1;
+        define_key(key, random_entry());
+        hits[port].push_back(key);
+        hit_keys.push_back(key);
+      end
+    end
+    warm(hit_keys, 150);
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 2;
+    u_memory.arready_pct = 100;
+    fills_in_window(hits, hit_sets, 1'b1, 151, 160, "R3 bunched fills");
+
+    phase("fills: R3, throughput with fills in the window, a lighter mix of misses with random walk times");
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 20;
+    u_memory.arready_pct = 80;
+    fills_in_window(hits, hit_sets, 1'b0, 152, 164, "R3 light fills");
+    /* verilator unroll_disable */
+    foreach (hit_keys[k]) begin
+      expect_walks(hit_keys[k], 1, "R3 fills in the window, hit keys");
+    end
+  endtask
+
   task automatic test_fills();
     logic [29:0] held;
     logic [29:0] key;
@@ -2829,6 +3023,7 @@ module pfu_top_tb;
 
     second_level_sweep(1'b0, 120, "fills");
     second_level_victims(140, "fills");
+    fills_throughput();
   endtask
 
   // walk faults, error responses, functions above 31, reserved kinds, permissions and windows
