@@ -2373,6 +2373,7 @@ module pfu_top_tb;
 
   task automatic fill_set_after_reset(logic [7:0] set, int group, output logic [29:0] victims [4]);
     logic [29:0] keys [$];
+    logic [29:0] key;
     int          context_index;
     wait_drained(5000, "second-level victims, before the reset");
     #(core_half_ns / 2);
@@ -2386,7 +2387,13 @@ module pfu_top_tb;
     context_index = -1;
     /* verilator unroll_disable */
     for (int n = 0; n < 6; n++) begin
-      keys.push_back(key_in_set(VICTIM_PORT, VICTIM_FUNCTION, (n < 4) ? set : set ^ 8'h50, context_index));
+      // a key drawn twice is drawn again, since key_in_set skips only keys that a header has carried, and a
+      // repeat would leave a way of the set free or keep one of its keys in the context cache
+      /* verilator unroll_disable */
+      do begin
+        key = key_in_set(VICTIM_PORT, VICTIM_FUNCTION, (n < 4) ? set : set ^ 8'h50, context_index);
+      end while (key inside {keys});
+      keys.push_back(key);
       context_index = int'(context_set(keys[0]));
       define_key(keys[n], make_entry(ACTION_UPSTREAM, 2'd0, new_domain(), 4'b1111, 3'd0));
       if (n < 4) begin
