@@ -13,7 +13,7 @@ The second-level cache's compare stage reads its set's four valid bits from a re
 Runs
 ----
 
-The runs are selected by ``+test=NAME``. All twelve together take about 14 s of simulation.
+The runs are selected by ``+test=NAME``. All twelve together took about 14 s of simulation before the context-set phase of ``fills`` was added, and take about 10% more with it.
 
 ============ ===============================================================================
 run          contents
@@ -33,8 +33,9 @@ fills        R2, R3, R5, a function invalidation while a walk holds the old entr
              misses during a second-level sweep (S1), invalidations while a read is parked
              waiting for its fill (S4), invalidation kinds none and global, every way of 16
              second-level sets evicted with a lookup of the evicted key one cycle behind,
-             and the south-port count of each port with fills inside a window of 1,000
-             cycles (R3), which prints ``headers_per_kcycle`` and fills for each port
+             the south-port count of each port with fills inside a window of 1,000 cycles
+             (R3), which prints ``headers_per_kcycle`` and fills for each port, and five
+             keys in each context set of port 0 invalidated and looked up again
 faults       every walk fault and AXI error response, functions above 31, reserved kinds,
              permissions, blocked policy and the eight peer windows
 registers    every core register, the directory-pointer table, unmapped addresses, the
@@ -82,9 +83,9 @@ With the bench's count set to four slots a miss instead of three, the phase fail
 Mutants
 -------
 
-signoff draws mutants of the RTL and counts a mutant as caught when some run fails or hangs. The bars are 26 of 30 over all modules and 14 of 20 in control logic. The last run, ``signoff run signoff/pfu_top.toml -j 4 --only bench,coverage,mutants`` on the bench of this landing, caught 29 of 30 and 17 of 20, with the same verdicts as the run before it, and took 418 s on 4 cores (416 s of it mutants). An earlier run caught 27 of 30 and 16 of 20. The sign-off of run top-23 within the release's ``make signoff`` caught 29 of 30 and 17 of 20 with the same four survivors. The sign-offs of run top-30 within release 1.0.1's ``make signoff`` caught the same 29 of 30 and 17 of 20, with survivors 12, 93, 94 and 98, the four below.
+signoff draws mutants of the RTL and counts a mutant as caught when some run fails or hangs. The bars are 26 of 30 over all modules and 14 of 20 in control logic. The last run, ``signoff run signoff/pfu_top.toml -j 4 --only bench,coverage,mutants`` on the bench of this landing, caught 29 of 30 and 17 of 20, with the same survivors as the run before it, and its mutants took 683 s on 4 cores. An earlier run caught 27 of 30 and 16 of 20. The sign-off of run top-23 within the release's ``make signoff`` caught 29 of 30 and 17 of 20 with the same four survivors. The sign-offs of run top-30 within release 1.0.1's ``make signoff`` caught the same 29 of 30 and 17 of 20, with survivors 12, 93, 94 and 98, the four below.
 
-Mutants 0 and 99 leave the valid flop of way 2 in second-level set 0x60 (mutant 0) or 0xce (mutant 99) set while an install replaces that way. A lookup taken in the cycle after the install's reads the old tag row, finds the flop still set, and fills its slot with the entry that the install writes. The ``fills`` run now aims at this cycle. The bench copies the second-level and context-cache set hashes from the RTL and, after a core reset, fills one second-level set with four keys of port 1, which two more keys of their context set push out of the partition's context cache. Four new keys of port 2 then evict ways 0 to 3 in turn, each while a header of the evicted key is timed against the release of the installing walk's table read. The evicted key's walk is made to fault, so a lookup that missed leaves with the fault and installs nothing, and one that hit on the new entry fails the content check. The offset is found first. The first offset at which the evicted key is walked is the one whose lookup is taken in the cycle after the install, because a lookup offered in the install's own cycle waits one cycle. Sets 0x60 and 0xce and 14 sets drawn from the seed are then tested in every way at that offset, and each evicted key must be walked. The phase fails when no offset makes the evicted key walk, so a change to either hash in the RTL cannot let it pass without aiming.
+Two mutants of an earlier draw of the top, then numbered 0 and 99, left the valid flop of way 2 in second-level set 0x60 or 0xce set while an install replaced that way. The draw of signoff 1.6d holds neither, and no mutant of it touches those flops. A lookup taken in the cycle after the install's reads the old tag row, finds the flop still set, and fills its slot with the entry that the install writes. The ``fills`` run now aims at this cycle. The bench copies the second-level and context-cache set hashes from the RTL and, after a core reset, fills one second-level set with four keys of port 1, which two more keys of their context set push out of the partition's context cache. Four new keys of port 2 then evict ways 0 to 3 in turn, each while a header of the evicted key is timed against the release of the installing walk's table read. The evicted key's walk is made to fault, so a lookup that missed leaves with the fault and installs nothing, and one that hit on the new entry fails the content check. The offset is found first. The first offset at which the evicted key is walked is the one whose lookup is taken in the cycle after the install, because a lookup offered in the install's own cycle waits one cycle. Sets 0x60 and 0xce and 14 sets drawn from the seed are then tested in every way at that offset, and each evicted key must be walked. The phase fails when no offset makes the evicted key walk, so a change to either hash in the RTL cannot let it pass without aiming. The six keys of a set are drawn without a repeat. Before that rule, 8 of seeds 1 to 40 of ``fills`` failed with "the evicted key hit", because a key drawn twice left a way of the set free or kept a key in the context cache. With it, seeds 1 to 40 pass, and a copy of the RTL whose install leaves way 2 of set 0x60 valid (in the valid bits that feed both the flops and the compare stage's copy) fails in that set with a wrong header.
 
 Mutant 16 lets the core side's ``busy`` fall while it waits for the pointer table, so the management side, after a short reset, starts a new request that takes the old read's acknowledge and data. At 1.0 GHz the management side needs about 21 core cycles from its reset to the next request, so the pointer read must be held up that long. Walks start ahead of register reads at the table's port, and eight new keys on each port whose pointer is not present take every slot at once, so 32 walks start on consecutive cycles. The ``resets`` run places a pointer read and a management reset at 16 points of such a run.
 
@@ -115,7 +116,7 @@ mutant change                                           why no test at the ports
 
 The RTL's own assertion that each slot's count equals the entries that wait on it would catch mutant 94 if it could occur, but signoff simulates mutants without assertions.
 
-The partition has a draw of its own (``signoff/pfu_port.toml``), made in ``u_port0`` and judged by the same runs, so only phases on root port 0 can catch it. ``signoff --only mutants`` on pfu_port caught 27 of 30 and 20 of 20 before the north port's ``out_ready`` logic was restructured, and 26 of 30 and 20 of 20 after it (the new expressions moved the draw, which is exactly at the bar of 26). Before the phases for mutants 7 and 29 below it caught 25 of 30 and passed the control draw, and the phase for mutant 23 raised it from 26 to 27 of 30. At the top, the draw with the east-edge registers caught 29 of 30 and 17 of 20, the same four survivors as before under new numbers.
+The partition has a draw of its own (``signoff/pfu_port.toml``), made on the partition's RTL and judged by the same runs. Its bench names ``u_port0``, but the mutated netlist replaces the partition's module, so each mutant of this draw is simulated in all four instances. A copy of the bench with the phase for mutant 0 below moved to root port 1, built with signoff's mutated netlist, failed on mutant 0 in the same set and cycle as on port 0. ``signoff --only mutants`` on pfu_port caught 27 of 30 and 20 of 20 before the north port's ``out_ready`` logic was restructured, and 26 of 30 and 20 of 20 after it (the new expressions moved the draw, which is exactly at the bar of 26). Before the phases for mutants 7 and 29 below it caught 25 of 30 and passed the control draw, and the phase for mutant 23 raised it from 26 to 27 of 30. At the top, the draw with the east-edge registers caught 29 of 30 and 17 of 20, the same four survivors as before under new numbers.
 
 Mutant 7 never sets the reservation flag of slot 3, so a slot freed while a head waits for one stays open, and a new miss that reaches the park decision before the head's replay takes it. A ``misses`` phase fills the eight slots of port 0 with keys whose walks are held, parks a ninth key's read as a waiting head, releases one walk and offers a new key's read 0 to 22 cycles later, for each slot. The new key must not be walked before the head. A trial is aimed when the new read is accepted in the four cycles before the read that frees the slot leaves the north port, because it then reaches the park decision while the slot is free and reserved, and the phase fails when no offset of a slot is aimed.
 
@@ -123,7 +124,18 @@ Mutant 29 drops a head from the queue of waiting heads when its replay misses ag
 
 Mutant 23 flips bit 2 of the next entry's index where the replay queue compares it with entry 0 (``pfu_port_replay.sv``, line 246). When an entry is picked for replay, the next entry of its function is marked so that its replay can follow at once. Under the mutant a pick whose next entry is entry 4 also marks entry 0, and a pick whose next entry is entry 0 marks nothing. A read in entry 0 that does not head its function then replays, parks again because only a head may leave, and replays again for as long as its head waits. Each of these replays takes P1 from the south port. Every header still leaves with its own content and in the order that the rules fix, so only the port's rate shows the change. An ``order`` phase on port 0 parks a cold read, then a posted write of function 16 whose walk is held. Once the cold read has left, a read of function 16 parks behind that write, and a posted write of function 17 with a held walk and two reads of it follow. The queue takes the lowest free entry and starts empty, so function 16's read holds entry 0 and function 17 holds entries 2 to 4. The walk of function 17 is then released and its three headers leave. The pick of entry 3 has entry 4 next, which is where the mutant aims. Function 16's read does not head its function and its write's slot holds no fill, so no entry is eligible and P1 must take the port in every cycle. The phase then offers 64 hits of function 18 back to back and requires that none waits at the south port and that each takes the hit latency measured before. The mutant stalled the hits for 15 cycles and gave latencies of up to 7 cycles. The phase fails unless the partition status shows an empty queue, then one parked entry with one busy slot, then five with two, before the hits. Which entry a header takes is not seen at the ports, so these counts confirm the layout only together with the lowest-free rule of the queue.
 
-The mutants below survive the partition's draw. The last run, ``signoff run signoff/pfu_port.toml -j 4 --only bench,coverage,mutants``, caught 27 of 30 and 20 of 20 and took 209 s on 4 cores (207 s of it mutants). The sign-off of run port-19 within the release's ``make signoff`` caught the same 27 of 30 and 20 of 20. So did the sign-offs of run port-23 within release 1.0.1's, with survivors 2, 20 and 24. Mutant 20 changes nothing that any run reaches, and mutants 2 and 24 change the ports only where the interface fixes nothing. Before the north port changed they were mutants 2, 19 and 23 of that draw.
+Mutant 0 inverts the fill's install enable where it sets the valid flop of way 0 (``pfu_port_context.sv``, line 106). Yosys makes a copy of that loop body for each of the 64 context sets, and signoff's mutated netlist inverts only the copy for set 63. The set of the last fill stays in the ingress stage's fill register until the next fill is captured. Under the mutant the flop is set in every cycle without an installing fill in which that register holds set 63 and way 0 of the set is free, and an installing fill of that way sets it one cycle late, or not at all when the next fill is captured in the same cycle. Once the last fill has gone to set 63, a key in its way 0 is valid again at once after every invalidation that covers it, and a header of that key hits with the old policy entry after the invalidation's transfer. A fill to set 63 with ``fill_install`` low would likewise make the old tag in way 0 valid again. The phases that look a key up again after its invalidation use keys in sets drawn at random, and in none of them did the key sit in way 0 of set 63 while that set held the last fill, so all twelve runs passed on the mutant.
+
+A ``fills`` phase on port 0 fills each of the 64 context sets in turn with five new keys of function 9, one at a time, with upstream entries that grant every permission. It then renews the five table entries and invalidates the keys, with one PASID invalidation a key in even sets and one global invalidation in odd sets. Each key is then read again. Every read must leave with its new domain, and every key must have been walked exactly twice. Five keys cannot all stay in a set of at most four ways, so one of five reads sent one at a time after the fills must take longer than the hit latency. The phase fails otherwise, because the bench's copy of the context-set hash would then no longer match the RTL. On a copy of the RTL with mutant 0 in ``u_port0`` alone, and on signoff's mutated netlist, the phase failed in set 63::
+
+  BENCH FAIL fills: port 0: wrong header
+    expected dest 0000 kind 0 function 9 pasid_valid 1 pasid 0836a priv 0 exec 0 address 8cb15a2e3e8aff10 serial 16766
+    got      dest 0000 kind 0 function 9 pasid_valid 1 pasid d8236 priv 0 exec 0 address 8cb15a2e3e8aff10 serial 16766
+    key port 0 function 9 pasid 3588c, 1 allowed results, first 0000000001e106d43 (cycle 136983)
+
+The twelve runs of the bench before this phase all passed on that copy. The phase runs last in ``fills`` and adds about 34,000 cycles to it.
+
+The mutants below survive the partition's draw. The last run, ``signoff run signoff/pfu_port.toml -j 4 --only bench,coverage,mutants`` on the bench of this landing, caught 27 of 30 and 20 of 20, and its mutants took 416 s on 4 cores. The sign-off of run port-19 within the release's ``make signoff`` caught the same 27 of 30 and 20 of 20. So did the sign-offs of run port-23 within release 1.0.1's, with survivors 2, 20 and 24. The same command on the bench before the phase for mutant 0 caught 26 of 30 and 20 of 20, with mutant 0 surviving beside these three. Mutant 20 changes nothing that any run reaches, and mutants 2 and 24 change the ports only where the interface fixes nothing. Before the north port changed they were mutants 2, 19 and 23 of that draw.
 
 ====== ================================================ ==========================================================
 mutant change                                           why no test at the ports can catch it
@@ -192,7 +204,8 @@ Weaknesses
 
 - The set hashes are not part of the interface. The second-level victim phase copies both from the RTL and fails if its aim misses, while "same set" in R3 and the eviction in R4 still rest on many keys rather than on chosen ones.
 - The second-level victim phase covers 16 of the 256 sets.
-- The R3 limit on walks is loose: it accepts up to 30 where the design makes 17.
+- The context-set phase of ``fills`` reaches way 0 of every set only because the partition fills a free way first and otherwise takes the ways in turn. The interface fixes neither, and the phase checks only that its five keys share a set. A mutant in a set's copy of the logic shows in that phase as the general content check, not as a message of its own.
+- The R3 limit on walks is loose: it accepts up to 30 where the design made 15 on the bench of this landing.
 - The throughput count with fills sees neither the fills nor the replays. It takes one of each for every miss that it sends, which holds only while every miss has a slot and no hit key misses. A hit key evicted by a fill, as a wrong copy of the context-set hash would allow, shows as a shortfall of headers and fails the phase.
 - The throughput count with fills measures one seed, with four or five rounds of eight fills a port in the bunched phase. Misses are sent only from the opening of the window to 150 cycles before its end (300 in the lighter phase), so no fill lies across either end.
 - The reset window of the root ports and the invalidation port is the bench's fixed count of five edges after the rise of ``core_rst_n``, not a signal of the RTL. It is sampled at rising edges only and is not checked before the first reset. The reset pulses meet the root ports with hits only, so no miss is parked in the replay queue at the fall, and the invalidations that meet them are global ones on an idle port.

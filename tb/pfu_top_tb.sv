@@ -2685,6 +2685,76 @@ module pfu_top_tb;
     end
   endtask
 
+  // invalidations of the keys in each context set of port 0
+  task automatic context_sets_invalidated(int group);
+    logic [29:0] keys [64][$];
+    logic [29:0] key;
+    int          set;
+    longint      hit_cycles;
+    longint      latency;
+    longint      slowest;
+
+    phase("fills: every context set of port 0 filled with five keys in turn, which are then invalidated and must be walked again");
+    setup_function(0, 9);
+    /* verilator unroll_disable */
+    for (int n = 0; n < 64 * 5;) begin
+      key = new_key(0, 9);
+      set = int'(context_set(key));
+      if (keys[set].size() < 5 && !(key inside {keys[set]})) begin
+        keys[set].push_back(key);
+        define_key(key, make_entry(ACTION_UPSTREAM, 2'd0, new_domain(), 4'b1111, 3'd0));
+        n++;
+      end
+    end
+
+    /* verilator unroll_disable */
+    for (set = 0; set < 64; set++) begin
+      /* verilator unroll_disable */
+      foreach (keys[set][k]) begin
+        send_key(keys[set][k], KIND_READ, group);
+        wait_group(group, 2000, "context sets, filling");
+      end
+
+      // five keys cannot all be held by a set of at most four ways, so a read of one of the first four
+      // must take longer than the hit latency; if none does, the bench's copy of the set hash is wrong
+      hit_latency(keys[set][4], group + 8 * set + 1, hit_cycles);
+      slowest = 0;
+      /* verilator unroll_disable */
+      for (int k = 0; k < 4; k++) begin
+        hit_latency(keys[set][k], group + 8 * set + 2 + k, latency);
+        if (latency > slowest) begin
+          slowest = latency;
+        end
+      end
+      if (slowest <= hit_cycles) begin
+        fail($sformatf("context sets: five keys of set %0d all hit at %0d cycles, so they do not share a set", set,
+                       hit_cycles));
+      end
+
+      // one PASID invalidation a key in even sets, one global invalidation in odd ones
+      /* verilator unroll_disable */
+      foreach (keys[set][k]) begin
+        renew_entry(keys[set][k]);
+        if (set % 2 == 0) begin
+          invalidate(INV_PASID, 0, 9, keys[set][k][19:0], 3000, "context sets, PASID invalidation");
+        end
+      end
+      if (set % 2 == 1) begin
+        invalidate(INV_GLOBAL, 0, 0, 20'd0, 3000, "context sets, global invalidation");
+      end
+
+      /* verilator unroll_disable */
+      foreach (keys[set][k]) begin
+        send_key(keys[set][k], KIND_READ, group + 6);
+      end
+      wait_group(group + 6, 3000, "context sets, after the invalidations");
+      /* verilator unroll_disable */
+      foreach (keys[set][k]) begin
+        expect_walks(keys[set][k], 2, $sformatf("context set %0d, after the invalidations", set));
+      end
+    end
+  endtask
+
   task automatic test_fills();
     logic [29:0] held;
     logic [29:0] key;
@@ -3031,6 +3101,7 @@ module pfu_top_tb;
     second_level_sweep(1'b0, 120, "fills");
     second_level_victims(140, "fills");
     fills_throughput();
+    context_sets_invalidated(1000);
   endtask
 
   // walk faults, error responses, functions above 31, reserved kinds, permissions and windows
