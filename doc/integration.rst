@@ -381,7 +381,9 @@ Between machines, builds from the same files have parted at the clock tree or at
 
 - run port-18 parted from port-16 and port-19 at global routing;
 - runs port-20 and port-21 parted from them at the clock tree;
-- runs port-22 and port-23 parted from port-21 at the clock tree.
+- runs port-22 and port-23 parted from port-21 at the clock tree;
+- run port-25, on the machine type that built port-19, parted from port-24 at global routing and
+  repeated port-19 to the tenth of a ps at every stage.
 
 Such builds have landed within 4.1 ps of setup and 3.1 ps of hold of each other before the swaps. A
 change of thread count parts a build too: the top's trial run top-29, on 6 threads with the views of
@@ -413,6 +415,12 @@ repeaters and gates on the worst paths to LVT:
 
 That spread, up to 31.5 ps, is larger than the routed repair's setup margin of 10.3 ps. The release
 relies on the swap stage to cover it.
+
+On the top, the global-route repair adds the reference register's offset at FF to its hold margin. That
+offset was 5.8 ps on run top-31 and 0 on runs top-30 and top-32, and the repair placed 2,124 hold buffers
+against about 450, which moved the top's cell area by about 5%. The margin is now at least 16 ps, so
+that both machine types repair hold to nearly the same margin (record "Runs port-25 and top-32"). No
+whole build has been run with it.
 
 Since a955e17 the views time the east-edge inputs at 150 ps of slew, and since 107c409 each of those
 inputs has a buffer in the strip below its pin. Before that, the views' setup arcs carried neither the

@@ -599,6 +599,36 @@ the standard cells' (taps included), without the macros. The records give the to
      - 0 (global route)
      - 0 (router and sign-off)
      - 4,453 um2 (sign-off, the top's own cells)
+   * - ``port25_top32.rst``
+     - port-25
+     - 5987f8f, ``make signoff`` in a clean clone on a second machine type, ended during the top's stages
+     - GDS and views; SIGNOFF PASS (29 passed, record 19 of 19) by ``signoff run`` on the same build; repeats port-19
+     - +9.1 at sign-off
+     - 0
+     - +2.9 at sign-off
+     - 0 (global route)
+     - 0 (router and sign-off)
+     - 5,080 um2 (sign-off)
+   * - ``port25_top32.rst``
+     - top-32
+     - 5987f8f, the same ``make signoff``, run port-25's views
+     - routed repair; not signed off (the run was ended)
+     - +14.1 after the routed repair
+     - 0
+     - +5.4 after the routed repair
+     - 0 (global route)
+     - 0 (router)
+     - not read
+   * - ``port25_top32.rst``
+     - top-32 trial
+     - run top-32's clock-tree database, global-route hold margin of at least 16 ps, 4 threads
+     - global route
+     - +11.2
+     - 0
+     - +8.0
+     - 0
+     - not routed
+     - 3.3% over top-32's at global route
 
 Release 1.0
 -----------
@@ -617,6 +647,10 @@ port-24 and top-31), with the core-reset change of the root ports, and the top's
 
 The record `Runs port-22, top-27 and top-28 <reset_port_views.rst>`_ gives the trials of the changes
 since then, on a new machine.
+
+The record `Runs port-25 and top-32 <port25_top32.rst>`_ gives a whole ``make signoff`` of 5987f8f on a
+second machine type, which was ended during the top's stages, and the trial of the top's global-route
+hold margin that followed from it.
 
 Pictures
 --------

@@ -41,10 +41,12 @@ foreach partition [instances_of pfu_port] {
 # fell by 10 ps from here to the final database on run top-13 (-20.6 to -30.5 ps); with a 10 ps margin,
 # run top-15 left one endpoint short here (-16.0 ps) and 884 after detailed routing (worst -22.4 ps),
 # so the margin is 20 ps. Both add the reference register's offset at their corner (reference_offsets
-# in setup.tcl)
+# in setup.tcl). Hold keeps at least 16 ps, 10 ps and the largest offset seen at FF (5.8 ps, run top-31):
+# on runs top-30 and top-32 the offset was 0 and this repair placed about 450 hold buffers, against 2,124
+# on top-31, so the top's area followed the machine that built it
 set offsets [reference_offsets core_clk]
 set setup_margin [expr {20.0 + [dict get $offsets slow]}]
-set hold_margin [expr {10.0 + [dict get $offsets fast]}]
+set hold_margin [expr {max(16.0, 10.0 + [dict get $offsets fast])}]
 puts [format "groute: setup margin %.1f ps, hold margin %.1f ps" $setup_margin $hold_margin]
 # Slew is repaired here to 80% of Liberty's limit: on runs top-16 and top-17, nets of 33 to 73 loads that
 # met the limit at global route went 5 to 19% over it once routed (up to 381 ps against 320), after the

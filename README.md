@@ -47,7 +47,7 @@ Every run is listed in [Runs](runs/index.rst).
 | DRC, LVS and routing, top | clean | pass | sign-off on top-31 |
 | mutants caught, all modules (top's draw) | 26 of 30 | 29 | sign-off on top-31, and in CI |
 | mutants caught, control logic (top's draw) | 14 of 20 | 17 | sign-off on top-31, and in CI |
-| mutants caught, all modules (partition's draw) | 26 of 30 | 27 | sign-off on port-24 |
+| mutants caught, all modules (partition's draw) | 26 of 30 | 27 on the bench after 5987f8f; 26 on the bench of 9d46f5b and 5987f8f, whose runs missed mutant 0 | `signoff run --only bench,coverage,mutants` on main's bench; sign-off on port-25 |
 | mutants caught, control logic (partition's draw) | 14 of 20 | 20 | sign-off on port-24 |
 | line and branch coverage, partition | 90% each | 100% and 100% | sign-off on port-24 |
 | line and branch coverage, top | 90% each | 99.83% and 99.80% | sign-off on top-31 |
@@ -73,14 +73,15 @@ Closed:
 
 Open (`signoff/pending` lists what sign-off sees):
 
-- **The top's SIGNOFF PASS came from a second run.** The whole `make signoff` of 9d46f5b failed the top's record item, because the change moved its cell area, and the top's pass came from `signoff run` on the same build once the new figures were recorded (0ea1ba3). A whole `make signoff` of the commit that holds the new figures, about four hours, was not run.
+- **The top's SIGNOFF PASS came from a second run.** The whole `make signoff` of 9d46f5b failed the top's record item, because the change moved its cell area, and the top's pass came from `signoff run` on the same build once the new figures were recorded (0ea1ba3).
+- **No whole `make signoff` of the recorded figures has finished.** One of 5987f8f, on a second, slower machine type, was ended during the top's stages (record [Runs port-25 and top-32](runs/port25_top32.rst)). Its partition repeated run port-19 and gave `SIGNOFF PASS pfu_port: 29 passed` with the record. Its top's hold repair placed about 450 buffers where top-31's placed 2,124, because the reference register's offset at FF was 0 there and 5.8 ps on top-31, so the top's record would most likely have failed. The top's global-route hold margin is now at least 16 ps on every machine. That change was tried to global routing only, and no whole run has used it.
+- **Main is ahead of the release.** After 5987f8f the bench gained the throughput count with fills in the window and the context-set invalidation phase, the second-level victim phase draws no repeated key, and the top's global-route margin changed. The release's figures are those of 9d46f5b's build.
 - **`scan_en` is not timed in the top's sign-off.** The top's sign-off holds it in both modes: chain 35 shifts on `mgmt_clk`, and those paths fall under the 1 ns bound of the register port's crossings. The top's flow times it.
 - **The partition's views carry no derate.** `write_timing_model` leaves it out, so the top's flow asks 25 ps more setup at each partition clock pin.
 - **Only the east-edge inputs are timed at slew in the views.** The other inputs are timed at none.
 - **`cfg_ack` is faster than the interface manual says.** The manual gives it two to eight cycles after `cfg_req`, and the partition always answers in two.
 - **The lowest margins are small.** They are +1.9 ps of partition hold and +1.9 ps of flat hold. On run top-30, routing every wire again after the routed repair cost 31.5 ps of setup, which the threshold swaps won back, and on run top-31 it cost 15.4 ps. The flow does not always repeat between machines. The integration notes give the spread seen between builds (section "Margins and repeatability").
 - **The register port's reset rule fails with the core clock below the management clock's rate.** That is outside the specified clocks (`make bench-slow-core`, verification manual).
-- **The throughput count with fills inside the measured window was not run.**
 - **Some mutants survive.** The verification manual lists them.
 
 ## Tools
