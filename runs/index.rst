@@ -601,7 +601,7 @@ the standard cells' (taps included), without the macros. The records give the to
      - 4,453 um2 (sign-off, the top's own cells)
    * - ``port25_top32.rst``
      - port-25
-     - 5987f8f, ``make signoff`` in a clean clone on a second machine type, ended during the top's stages
+     - 5987f8f, ``make signoff`` in a clean clone on a second machine type, stopped after the top's final database
      - GDS and views; SIGNOFF PASS (29 passed, record 19 of 19) by ``signoff run`` on the same build; repeats port-19
      - +9.1 at sign-off
      - 0
@@ -612,10 +612,10 @@ the standard cells' (taps included), without the macros. The records give the to
    * - ``port25_top32.rst``
      - top-32
      - 5987f8f, the same ``make signoff``, run port-25's views
-     - routed repair; not signed off (the run was ended)
-     - +14.1 after the routed repair
+     - final database; not signed off (the run was stopped)
+     - +2.6 in the flow, no cell swapped
      - 0
-     - +5.4 after the routed repair
+     - +1.4 in the flow
      - 0 (global route)
      - 0 (router)
      - not read
@@ -649,7 +649,7 @@ The record `Runs port-22, top-27 and top-28 <reset_port_views.rst>`_ gives the t
 since then, on a new machine.
 
 The record `Runs port-25 and top-32 <port25_top32.rst>`_ gives a whole ``make signoff`` of 5987f8f on a
-second machine type, which was ended during the top's stages, and the trial of the top's global-route
+second machine type, which was stopped after the top's final database, and the trial of the top's global-route
 hold margin that followed from it.
 
 Pictures

@@ -7,9 +7,9 @@ commit holds the design of release 1.0.2 and run top-31's figures in ``runs/sign
 run that repeated runs port-24 and top-31 would have passed both levels with the record compared. The
 machine was of another type than the one that built runs port-22 to port-24 and top-27 to top-31, and it
 was slower: the partition took 3 hours 33 minutes to its views, against 106 minutes on run port-24, in
-part because bench and mutant runs shared the machine for its first three hours. The run was ended
-during the top's stages, before either sign-off of ``make signoff`` and before the project checks, so
-it gave no verdict of its own.
+part because bench and mutant runs shared the machine for its first three hours. The run was stopped
+after the top's final database, before the top's sign-off and the project checks, so it gave no verdict
+of its own.
 
 Run port-25
 -----------
@@ -54,7 +54,12 @@ clock tree and repair                  -8.7 / +1.1      -15.2 / +3.7
 global route and repair                +4.3 / +3.1      +8.2 / +12.5
 detailed route                         -13.0 / +1.3     -9.2 / +9.8
 routed repair, repaired                +14.1 / +5.4     +23.3 / -3.8
+routed again                           +2.6 / +1.4      +7.9 / +6.9
+threshold swaps                        +2.6 / +1.4      +7.9 / +6.9
 =====================================  ===============  ===============
+
+Detailed routing, and routing again after the routed repair, both ended with no violation. The swap
+stage found no cell to swap, since no path was short.
 
 Global routing left no overflow. The reference register that the port budgets count from lay on the
 mean of the facing registers at both corners (0.0 ps), against 5.8 ps after it at FF on run top-31, so
@@ -62,8 +67,8 @@ the global-route repair held hold to 10 ps where top-31 held it to 15.8 ps. It p
 hold buffers, against 2,124 on top-31 and 447 on top-30. The top's sign-off record holds run top-31's
 cell area (4,453.2 um2, to within 2%), and run top-30, whose offset was also 0, came to 4,233.6 um2,
 4.9% below it. A whole run on this machine type would therefore most likely have failed the top's
-record, as release 1.0.2's failed it the other way. This was not measured, because the run was ended
-before its sign-off.
+record, as release 1.0.2's failed it the other way. This was not measured, because the run was stopped
+before the top's sign-off.
 
 The global-route margin
 -----------------------
@@ -91,5 +96,5 @@ What was not run
 ----------------
 
 - The top's sign-off and the project checks of runs port-25 and top-32.
-- The top's stages after the routed repair.
+- The top's GDS and its sign-off.
 - A whole ``make signoff`` with the new global-route margin, on either machine type.

@@ -74,7 +74,7 @@ Closed:
 Open (`signoff/pending` lists what sign-off sees):
 
 - **The top's SIGNOFF PASS came from a second run.** The whole `make signoff` of 9d46f5b failed the top's record item, because the change moved its cell area, and the top's pass came from `signoff run` on the same build once the new figures were recorded (0ea1ba3).
-- **No whole `make signoff` of the recorded figures has finished.** One of 5987f8f, on a second, slower machine type, was ended during the top's stages (record [Runs port-25 and top-32](runs/port25_top32.rst)). Its partition repeated run port-19 and gave `SIGNOFF PASS pfu_port: 29 passed` with the record. Its top's hold repair placed about 450 buffers where top-31's placed 2,124, because the reference register's offset at FF was 0 there and 5.8 ps on top-31, so the top's record would most likely have failed. The top's global-route hold margin is now at least 16 ps on every machine. That change was tried to global routing only, and no whole run has used it.
+- **No whole `make signoff` of the recorded figures has finished.** One of 5987f8f, on a second, slower machine type, was stopped after the top's final database (record [Runs port-25 and top-32](runs/port25_top32.rst)). Its partition repeated run port-19 and gave `SIGNOFF PASS pfu_port: 29 passed` with the record. Its top's hold repair placed about 450 buffers where top-31's placed 2,124, because the reference register's offset at FF was 0 there and 5.8 ps on top-31, so the top's record would most likely have failed. Its top reached +2.6 ps of setup and +1.4 ps of hold in the flow. The top's global-route hold margin is now at least 16 ps on every machine. That change was tried to global routing only, and no whole run has used it.
 - **Main is ahead of the release.** After 5987f8f the bench gained the throughput count with fills in the window and the context-set invalidation phase, the second-level victim phase draws no repeated key, and the top's global-route margin changed. The release's figures are those of 9d46f5b's build.
 - **`scan_en` is not timed in the top's sign-off.** The top's sign-off holds it in both modes: chain 35 shifts on `mgmt_clk`, and those paths fall under the 1 ns bound of the register port's crossings. The top's flow times it.
 - **The partition's views carry no derate.** `write_timing_model` leaves it out, so the top's flow asks 25 ps more setup at each partition clock pin.
